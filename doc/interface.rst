@@ -27,8 +27,7 @@ has 1 + m + n bits. Reserved fields read as zero and are ignored on input.
 2.1 Port list
 -------------
 
-The ports are listed by interface in the following table. The edge column
-gives the side of the macro where the pins are placed.
+The ports are listed by interface in the following table.
 
 =====================  =====  =====  ======  ============================================
 Port                   Dir    Width  Clock   Function
@@ -71,8 +70,8 @@ Port                   Dir    Width  Clock   Function
 ``scan_out``           out    N              scan chain outputs
 =====================  =====  =====  ======  ============================================
 
-The number of scan chains N is given in the plan. In functional mode
-``scan_en`` and ``test_mode`` are held at 0.
+There are N = 16 scan chains. In functional mode ``scan_en`` and
+``test_mode`` are held at 0.
 
 2.2 Handshakes
 --------------
@@ -90,6 +89,9 @@ zero and saturates at ten. After its core reset ends, a receiver returns ten
 credits, one a cycle, so every receiver grants exactly the depth of its
 forward buffer. ``chain_*_data``, ``chain_*_last`` and ``chain_*_dest`` are
 meaningful only with valid.
+
+``kp_ready`` is low from the cycle after the keypoint end-of-frame record is
+taken until the next Load.
 
 3 Records
 =========
@@ -227,7 +229,10 @@ entry that it frees is returned on ``chain_w_credit`` exactly three cycles
 after the credit arrived. Every pin of the chain is registered. Forwarding
 runs at one beat a cycle for as long as credits arrive at that rate.
 
-Beats leave the forward buffer in arrival order, own beats too. An own beat
+Beats leave the forward buffer in arrival order, own beats too. A beat is
+classed as own or forwarded when it leaves the head of the buffer. The entry
+of every beat that leaves is returned on ``chain_w_credit`` within three
+cycles. An own beat
 at the head of the buffer waits until a landmark slot can take it, and the
 beats behind it wait with it. There are three landmark slots. An own beat
 that arrives before Match is held in a slot and is processed once Match
@@ -306,7 +311,7 @@ Offset   Name         Access  Reset     Fields
 0x014    STATUS       RO/W1C  0         [0] LOAD_DONE, [1] FRAME_DONE, [2] ABORTING,
                                         [5:4] PHASE (0 Load, 1 Match, 2 Final, 3 Done)
 0x018    IRQ_EN       RW      0         [0] interrupt enable
-0x01C    HWCFG        RO      20        [5:0] LANES, the number of distance lanes
+0x01C    HWCFG        RO      LANES     [5:0] LANES, the number of distance lanes
 0x020    KP_DROPPED   RO      0         [19:0] keypoints dropped in the frame
 0x024    LM_COUNT     RO      0         [19:0] landmark records taken in the frame
 0x028    LM_DROPPED   RO      0         [19:0] landmarks discarded in the frame
@@ -327,7 +332,12 @@ Match starts an abort, shown by ``STATUS.ABORTING``. Writing 1 before the
 enable bit is set, in Final, in Done or during an abort has no effect.
 
 ``STATUS.FRAME_DONE`` is cleared by writing 1. The other status bits are read
-only. ``LOAD_DONE`` is cleared when Load is entered.
+only. ``LOAD_DONE`` is cleared when Load is entered. Before the enable bit is
+set, ``PHASE`` reads 0 and nothing is accepted.
+
+``irq`` is ``FRAME_DONE`` and ``IRQ_EN`` carried to ``hclk`` and registered
+there. It follows either bit within four ``hclk`` cycles, and it is low
+while the fabric side is in reset.
 
 6.3 Bus rules
 -------------
@@ -362,6 +372,8 @@ Access pending when ``hresetn`` asserts         Abandoned; a write may or may no
                                                 and nothing else changes
 Access in the first cycles after ``hresetn``    Performed; ``hreadyout`` stays low until the
 rises                                           slave is running
+Access in the first three ``hclk`` cycles       ERROR or performed; from the fourth cycle on
+after ``rst_n`` rises                           it is performed
 ==============================================  =================================================
 
 8 Abort
@@ -375,7 +387,9 @@ end-of-frame record, and in Match, own landmark beats are taken and dropped
 up to and including the landmark end-of-frame record. A record whose end was
 already taken is not waited for again. Load is then entered, with its
 clears. No result record is sent for an aborted frame, and ``FRAME_DONE`` is
-not set. The senders must finish every frame they have started.
+not set. The senders must finish every frame they have started. An abort in
+Load empties the slots but does not discard landmark beats, because the host
+sends landmarks only after ``LOAD_DONE``.
 
 9 Resets
 ========
@@ -403,4 +417,5 @@ Each reset must be held low for at least 10 ns in functional mode, which is
 four ``hclk`` periods and more than ten ``clk`` periods. This covers the two
 stages of each reset synchronizer, the handshake of an access in flight, and
 the synchronizer that carries the core reset to the fabric side. The resets
-may be asserted alone or together and in any order.
+may be asserted alone or together and in any order. No transfer may be
+started on the AHB-Lite port while ``hresetn`` is low.

@@ -1,0 +1,201 @@
+.. ============================================================================
+.. design_review.rst
+.. Review findings, fixes and covering tests
+.. ============================================================================
+
+===============================
+Mantella-FMU Design Review
+===============================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. Rows 1 to 17
+are the findings of that review. Rows 18 to 22 were found later by reading
+the plan, and their fixes are part of the design. Each finding is listed in
+the following table with its failing case, severity, fix or the reason for
+none, and the testbench run or flow run that covers it. Testbench runs are
+named by their ``test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 1
+     - Banks chosen by cell parity held 128 keypoints each, so a uniform
+       512-keypoint frame lost about 16 keypoints and a 1920 by 1080 frame
+       with 128-pixel cells about 23.
+     - high
+     - Keypoint k is stored in bank k mod 4, so 512 keypoints always fit.
+     - bench test=frames
+   * - 2
+     - A cell filled in one frame and empty in the next kept its old index
+       entry, so the second frame matched keypoints that did not exist. After
+       reset the index held random data.
+     - high
+     - All 256 index entries are written every frame in cell order, and Load
+       ends only after they and the table clears are written.
+     - bench test=frames
+   * - 3
+     - Three cycles from the input registers to the output registers, as
+       first worded, put a beat on the east pins in the fourth cycle, over
+       the limit of three.
+     - high
+     - Three registers in each direction, west input, one middle stage and
+       east output, and the same for the credit.
+     - bench test=chain, placement run
+   * - 4
+     - A landmark for an instance still loading, or busy with a large gate,
+       held the shared forward buffer and stopped the other three instances
+       for up to a whole load.
+     - high
+     - Three landmark slots take own beats at the head of the buffer. The
+       host sends an instance's landmarks only after its load-done bit and
+       interleaves destinations, and an abort recovers a stuck load.
+     - bench test=typical, bench test=abort
+   * - 5
+     - One chain of five-beat landmarks gives each of four busy instances one
+       landmark every 20 cycles, so at six candidates per landmark an
+       instance reaches only about 107 lane-cycles per candidate.
+     - high, chip level
+     - None in the macro, because the requirements fix the chain's width.
+       The bound is stated in the specification and the integration notes.
+     - bench test=typical
+   * - 6
+     - With two query buffers, landmarks with no or one candidate exposed
+       the descriptor load and the gate latency, and a 6, 6, 1, 0, 6
+       sequence gave about 80 against the goal of 66.
+     - high
+     - Three landmark slots, the end of a landmark carried on its last
+       survivor, and query swaps with no dead cycle.
+     - bench test=workload
+   * - 7
+     - The gate tests about 1.33 keypoints a cycle, so at L = 32 a pass rate
+       below 37.5% starves the array (77 to 81 lane-cycles per candidate in
+       a cycle model).
+     - high
+     - Cell-index prefetch, and a sustained workload defined with at least
+       ten candidates per landmark and half of the gated keypoints passing.
+     - bench test=workload, bench test=typical
+   * - 8
+     - Keypoints 40 and 41 share conflict word 20. A read of word 20 issued
+       before keypoint 40's write landed, followed by keypoint 41's
+       write-back, restored the old half and lost a mutual pair.
+     - medium
+     - Forwarding from writes in flight, compared on the word address,
+       newest data first.
+     - bench test=conflict
+   * - 9
+     - The Mahalanobis expression had readings that gave 186.0625, 186.0 and
+       185.625 for one case, and the sign of the difference changed the
+       saturated value.
+     - medium
+     - One exact expression with its truncations, sign, widths and a closed
+       gate box, stated in the interface specification.
+     - bench test=gate_corners
+   * - 10
+     - A keypoint 179 pixels away in an overlapped 128-pixel cell saturated
+       to 127.9375 and passed at m = 255.75 against a threshold of 256,
+       with a true m of 500.
+     - medium
+     - A keypoint whose difference saturates fails the gate.
+     - bench test=gate_corners
+   * - 11
+     - With ``kp_last`` only at the end of the frame, a core reset two beats
+       into a keypoint left the loader reading descriptor beats as headers
+       for the rest of the frame.
+     - medium
+     - ``kp_last`` ends every keypoint record, a one-beat record ends the
+       frame, ``kp_ready`` is low in reset, and the detector's stream takes
+       the core reset.
+     - bench test=core_reset
+   * - 12
+     - The host's sender kept its stale credits through an instance's
+       reset, the instance granted its full depth again, and more beats could
+       be sent than its forward buffer holds.
+     - medium
+     - The host's chain sender takes the same core reset as the instances.
+     - bench test=core_reset
+   * - 13
+     - After reset all instances held the same number and the reset cell
+       size, and took beats at once.
+     - medium
+     - An enable bit. Until it is set the chain forwards all beats and
+       ``kp_ready`` is low.
+     - bench test=chain, bench test=registers, bench test=core_reset,
+       bench test=fabric_reset
+   * - 14
+     - L = 24 gives 72 lane-cycles per candidate and does not divide a
+       32-byte row.
+     - medium
+     - L is 16 or 32.
+     - synthesis run, bench test=workload
+   * - 15
+     - The locked cell setting is twice the estimate, so a netlist of
+       twice the planned size would pass the size check.
+     - medium
+     - None, because synthesis settings alone move the count by half, so the
+       setting is a ceiling. The planned 48,000 placed cells is held by the
+       project's own target, and L is set to come nearest it.
+     - placement run
+   * - 16
+     - Insertion and skew were not in the locked limits, and ``h*`` matched
+       the clock and reset ports as well as the AHB-Lite ports.
+     - medium
+     - None for insertion and skew, because the sign-off figures leave out
+       the SRAM clock pins. The project's own script measures both at SS over
+       all register and SRAM clock pins. The AHB-Lite ports are listed by
+       name in the limits.
+     - own script, clock tree run
+   * - 17
+     - A landmark predicted just outside the image could not be expressed.
+       SRAM read data lasts one cycle, so a reader without room lost it. The
+       result stream had no frame boundary.
+     - low
+     - The predicted pixel is signed Q12.4. Each reader issues a read only
+       when it has room. The stream ends with a terminator (row 20).
+     - bench test=frames, bench test=backpressure
+   * - 18
+     - The banks had to be rotated by 90 degrees to face the middle band,
+       which the FinFET process forbids, and upright a north bank above a
+       south bank needs 168 um of a core about 139 um high.
+     - high
+     - Macros in R0, R180, MX or MY only. The banks stand as two facing
+       pairs, one against the north edge west of the centre and one against
+       the south edge east of it, with the array between them.
+     - placement run, own script (floorplan check)
+   * - 19
+     - An abort left stale stream beats and conflict-table writes in flight,
+       which corrupted the next frame.
+     - high
+     - The abort drains the pipelines and discards the open input stream
+       through its end-of-frame record before Load.
+     - bench test=abort
+   * - 20
+     - A frame with no mutual pair sent no record, so its result stream had
+       no end.
+     - medium
+     - Each frame's result stream ends with one terminator record, and Done
+       follows its handshake.
+     - bench test=frames
+   * - 21
+     - The first AHB-Lite write after the fabric reset was acknowledged in
+       the synchronizer's release window and lost.
+     - medium
+     - The address-phase capture lies outside the synchronized reset. An
+       access captured while the slave leaves reset is held with
+       ``hreadyout`` low and then performed.
+     - bench test=fabric_reset
+   * - 22
+     - Numbering keypoints by those kept shifted the number of every match
+       after one dropped keypoint.
+     - high
+     - Keypoints are numbered by arrival, and a dropped keypoint below 512
+       keeps its number and is stored invalid.
+     - bench test=frames

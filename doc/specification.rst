@@ -1,0 +1,928 @@
+.. ============================================================================
+.. specification.rst
+.. Design specification, floorplan and clocking
+.. ============================================================================
+
+=====================================
+Mantella-FMU Design Specification
+=====================================
+
+1 Design
+========
+
+Mantella-FMU is the guided keypoint-descriptor matcher of the surround-camera
+localization processor. It is hardened as one flat ASAP7 macro,
+``mantella_fmu``, and the chip carries four instances, one per camera, abutted
+west to east. In each frame the keypoint detector loads up to 512 keypoints,
+each with a position and a 64-byte signed descriptor. The host then sends up
+to 256 landmarks down the landmark chain that runs through the four
+instances. For each landmark the macro tests the keypoints in the grid cells
+under its elliptical gate, forms the exact squared L2 distance from each
+survivor's descriptor to the landmark's, keeps the best and second best and
+applies the ratio test. A conflict table holds the best landmark of each
+keypoint, and a final pass sends only mutual-nearest pairs on the result
+stream.
+
+All matching logic runs on the core clock ``clk`` at 1.0667 GHz (0.9375 ns).
+The AHB-Lite configuration port runs on the fabric clock ``hclk`` at 400 MHz,
+asynchronous to ``clk``. The ports, records, registers, number formats and
+matching rules are defined in the Mantella-FMU Interface Specification and
+are not repeated here. The reference model and the RTL follow that document
+bit for bit.
+
+1.1 Frame sequence
+------------------
+
+A frame passes through four phases in the core domain, Load, Match, Final and
+Done (Mantella-FMU Interface Specification, Section 4.1). Nothing is taken
+from the keypoint stream or the chain until software has written the
+configuration and set ``CTRL.ENABLE``, and until then the chain forwards all
+beats.
+
+Load
+   Keypoint records arrive sorted by grid cell and are numbered in order of
+   arrival. The loader writes each kept keypoint's descriptor into its bank
+   and its position into ``u_kp_pos``. A keypoint numbered below 512 that is
+   dropped keeps its number and is stored with its valid bit clear, so a
+   match names the keypoint by its place in the detector's stream. The
+   loader also writes all 256 cell-index entries in cell order and clears
+   ``u_conflict`` and ``u_lm_result``, so nothing survives from an earlier
+   frame or from power-up. Load ends when the end-of-frame record has been
+   taken and these writes are complete.
+
+Match
+   Own landmark beats leave the forward buffer at its head into three
+   landmark slots. Each complete landmark is gated, its survivors' descriptors
+   are fetched and compared, and the tracker writes its result word. Match
+   ends when the landmark end-of-frame token has passed the pipeline after
+   the last landmark's result write.
+
+Final
+   The final pass reads the landmark results in landmark order, checks each
+   passing landmark against the conflict table and sends a pair record for
+   each mutual pair. One terminator record ends the result stream of each
+   frame, so a frame with no pair still ends.
+
+Done
+   The terminator's handshake sets ``STATUS.FRAME_DONE`` and raises ``irq``
+   when enabled. Software clears the bit to start the next Load.
+
+An abort drains the pipelines, discards the open input stream through its
+end-of-frame record and then enters Load with its clears (Mantella-FMU
+Interface Specification, Section 8). Stale stream beats and conflict-table
+writes still in flight therefore cannot reach the next frame.
+
+1.2 Lanes
+---------
+
+The distance array has L lanes (parameter ``LANES``, read in ``HWCFG``) and
+takes one candidate every 64/L cycles. L must divide both the 64-byte
+descriptor and the 32-byte bank row, so it is 16 or 32. The RTL default is
+32. After the first synthesis, L is set to the value whose placed cell count
+comes nearest 48,000, counting placed standard cells without tap, decap and
+fill cells.
+
+2 Units
+=======
+
+2.1 Functions and rates
+-----------------------
+
+The RTL has one module per unit, one module per file. The units are listed in
+the following table, with the rate at L = 32 and the estimated cell count at
+L = 32 before scan, clock tree and repair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 18 12
+
+   * - Unit
+     - Function
+     - Rate
+     - Cells
+   * - ``fmu_chain``
+     - West input registers, ten-entry ordered forward buffer that own beats
+       also pass, east output registers, credit counter
+     - one beat a cycle
+     - 3,000
+   * - ``fmu_lm_intake``
+     - Three landmark slots filled from the head of the forward buffer,
+       headers, query writes into the array, landmark hand-off to the gate
+     - one beat a cycle
+     - 1,000
+   * - ``fmu_kp_loader``
+     - Cell of each keypoint, order and range checks, writes to the banks,
+       ``u_kp_pos`` and ``u_cell_index``, clears of ``u_conflict`` and
+       ``u_lm_result``
+     - one beat a cycle
+     - 1,500
+   * - ``fmu_gate``
+     - Cell range of each gate, cell-index prefetch, position reads, two
+       Mahalanobis pipelines, survivor FIFO of at least 16 entries
+     - two keypoints a cycle
+     - 6,000
+   * - ``fmu_fetch``
+     - Descriptor row reads from the four banks, bank read multiplexer, row
+       register at the array
+     - one row a cycle
+     - 1,500
+   * - ``fmu_dist_array``
+     - L lanes (``fmu_sqdiff_lane``), adder tree, accumulator, query
+       registers for three landmarks
+     - one candidate every 64/L cycles
+     - 18,000
+   * - ``fmu_tracker``
+     - Best and second best per landmark, ratio test, result write,
+       conflict-table read and write with forwarding
+     - one candidate every 64/L cycles
+     - 2,500
+   * - ``fmu_final_pass``
+     - Mutual-nearest check, pair and terminator records, result FIFO
+     - one landmark a cycle
+     - 1,000
+   * - ``fmu_ctrl``
+     - Frame sequencer, register file, counters, interrupt source
+     -
+     - 2,000
+   * - ``fmu_ahb_bridge``
+     - AHB-Lite slave on ``hclk``, request and acknowledge handshake to the
+       core domain
+     -
+     - 1,000
+
+The units sum to about 37,500 cells. Scan flip-flops, clock gates, the clock
+tree and repair buffers are expected to bring the placed count to about
+48,000.
+
+The rates fit together as follows at L = 32. The array takes a candidate
+every two cycles, and the fetcher reads the candidate's two 32-byte rows from
+its bank on consecutive cycles. The tracker makes one read and one write of
+``u_conflict`` per candidate, so this single-port macro is busy in every
+cycle of sustained matching (every second cycle at L = 16). The gate reads
+one ``u_kp_pos`` word, which holds two keypoints, per cycle. A cell whose
+first keypoint has an odd number needs one more read, so at two keypoints per
+cell the gate averages 1.5 reads per cell and tests about 1.33 keypoints a
+cycle. The array is then kept busy when at least 0.5 / 1.33 = 37.5% of the
+tested keypoints pass (18.75% at L = 16).
+
+2.2 Wrappers
+------------
+
+SRAMs, clock gates and synchronizers are instantiated only through the
+wrappers in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Wrapper
+     - Ports
+     - Contents
+   * - ``fmu_sram_256x256``
+     - ``clk``, ``ce``, ``we``, ``addr[7:0]``, ``wdata``, ``rdata``
+     - ``fakeram7_256x256``, instance ``u_macro``
+   * - ``fmu_sram_256x64``
+     - as above
+     - ``fakeram_256x64``, instance ``u_macro``
+   * - ``fmu_sram_256x34``
+     - as above
+     - ``fakeram7_256x34``, instance ``u_macro``
+   * - ``fmu_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gclk``
+     - ``ICGx2_ASAP7_75t_L`` (pins ``CLK``, ``ENA``, ``SE``, ``GCLK``)
+   * - ``fmu_sync``
+     - ``clk``, ``rst_n``, ``d``, ``q``
+     - two-stage synchronizer
+   * - ``fmu_reset_sync``
+     - ``clk``, ``rst_n_async``, ``rst_n``
+     - two stages, asynchronous assertion, synchronous release
+
+The top module ``mantella_fmu`` instantiates the units and the eight SRAM
+wrappers, multiplexes each SRAM port between the units by phase, and forms
+``test_enable`` as ``test_mode`` or ``scan_en``.
+
+3 Memories
+==========
+
+3.1 Macros
+----------
+
+The eight SRAM macros are the kit's abstract models. They are listed in the
+following table. The wrapper instance carries the name given.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 16 36
+
+   * - Instance
+     - Macro
+     - W x H (um)
+     - Contents
+   * - ``u_desc_bank0`` to ``u_desc_bank3``
+     - ``fakeram7_256x256``
+     - 33.25 x 84
+     - descriptors, keypoint k in bank k mod 4
+   * - ``u_kp_pos``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - positions, two keypoints per word
+   * - ``u_conflict``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - conflict table, two keypoints per word
+   * - ``u_lm_result``
+     - ``fakeram_256x64``
+     - 16.72 x 42
+     - one result word per landmark
+   * - ``u_cell_index``
+     - ``fakeram7_256x34``
+     - 8.93 x 42
+     - first keypoint and count of each grid cell
+
+All eight macros are single-port, with one read or one write per cycle and
+no write mask, so a write replaces the whole word. Read data is valid only
+in the cycle after the read. A unit therefore issues a read only when it can
+take the data in that cycle. Each macro has all its pins on its left edge in
+M4 and obstructs M1 to M4, so signal routes may cross it on M5 to M7.
+
+The owner of each macro port in each phase is given in the following table.
+The port is idle in Done.
+
+=========  ================================================================
+Phase      Accesses
+=========  ================================================================
+Load       ``fmu_kp_loader`` writes the banks, ``u_kp_pos`` and
+           ``u_cell_index`` and clears ``u_conflict`` and ``u_lm_result``
+Match      ``fmu_gate`` reads ``u_cell_index`` and ``u_kp_pos``,
+           ``fmu_fetch`` reads the banks, ``fmu_tracker`` reads and writes
+           ``u_conflict`` and writes ``u_lm_result``
+Final      ``fmu_final_pass`` reads ``u_lm_result`` and ``u_conflict``
+=========  ================================================================
+
+3.2 Word layouts
+----------------
+
+Keypoint k is stored in bank k mod 4. Its descriptor bytes 32h to 32h + 31
+lie in row {k[8:2], h} for h = 0 and 1, with byte i of the half at bits
+[8i+7:8i], in the order of the ``kp_data`` beats.
+
+The ``u_kp_pos`` word w holds keypoints 2w and 2w + 1 as given in the
+following table.
+
+===========  ==========  =============================================
+Bits         Field       Content
+===========  ==========  =============================================
+[14:0]       x0          column of keypoint 2w, unsigned Q11.4
+[29:15]      y0          row of keypoint 2w, unsigned Q11.4
+[30]         valid0      keypoint 2w is stored and kept
+[46:32]      x1          column of keypoint 2w + 1
+[61:47]      y1          row of keypoint 2w + 1
+[62]         valid1      keypoint 2w + 1 is stored and kept
+[31], [63]               zero
+===========  ==========  =============================================
+
+The ``u_cell_index`` word c describes grid cell c as given in the following
+table. A cell's range runs from its first kept keypoint to its last kept
+keypoint, and dropped keypoints inside the range are present with their
+valid bit clear.
+
+=========  ==========  =============================================
+Bits       Field       Content
+=========  ==========  =============================================
+[8:0]      first       number of the first kept keypoint of the cell
+[18:9]     count       last kept number minus first kept number plus
+                       one (0 to 512), 0 for an empty cell
+[33:19]                zero
+=========  ==========  =============================================
+
+The ``u_conflict`` word w holds the entries of keypoints 2w (bits [30:0]) and
+2w + 1 (bits [62:32]), with bits 31 and 63 zero. An entry has the fields in
+the following table.
+
+=========  ==========  =============================================
+Bits       Field       Content
+=========  ==========  =============================================
+[21:0]     distance    distance to the landmark
+[29:22]    landmark    landmark number
+[30]       valid       the entry holds a landmark
+=========  ==========  =============================================
+
+The ``u_lm_result`` word l holds the result of landmark l as given in the
+following table.
+
+=========  ==========  =============================================
+Bits       Field       Content
+=========  ==========  =============================================
+[0]        valid       the landmark's result has been written
+[1]        pass        the landmark passed the ratio test
+[10:2]     best        number of the best keypoint
+[32:11]    d1          best distance
+[54:33]    d2          second-best distance
+[63:55]                zero
+=========  ==========  =============================================
+
+While a landmark has fewer than two candidates, d2 is all ones (0x3FFFFF),
+and d1 is all ones while it has none. No distance reaches that value, because
+the largest is 64 x 255^2 = 4,161,600, below 2^22 - 1 = 4,194,303.
+
+4 Internal interfaces
+=====================
+
+4.1 Conventions
+---------------
+
+Each unit has ``input logic clk`` and ``input logic rst_n``, where ``rst_n``
+is the synchronized core reset and is used only synchronously. Only
+``fmu_reset_sync`` has an asynchronous reset. Data-path registers that need
+no reset get none, and all control outputs of the macro are known after
+reset. SRAM ports in a unit are named ``<name>_ce``, ``<name>_we``,
+``<name>_addr[7:0]``, ``<name>_wdata`` and ``<name>_rdata``. ``mantella_fmu``,
+``fmu_fetch`` and ``fmu_dist_array`` carry the parameter ``LANES``. A unit
+that gates its clock uses ``fmu_clock_gate`` with the top's ``test_enable``
+passed down as an input.
+
+All hand-offs below are valid and ready unless a strobe or pulse is stated.
+``phase[1:0]`` from ``fmu_ctrl`` is 0 Load, 1 Match, 2 Final and 3 Done.
+
+4.2 Landmark hand-off
+---------------------
+
+``fmu_lm_intake`` offers landmarks to ``fmu_gate`` in order of arrival, each
+once all five beats are in its slot and its query is written. After the last
+landmark it offers one frame-end token, and only after the landmark
+end-of-frame record has been taken off the chain. The signals are given in
+the following table.
+
+=====================  =====  ===================================================
+Signal                 Width  Meaning
+=====================  =====  ===================================================
+``lm_valid``           1      landmark or token offered
+``lm_ready``           1      from the gate, taken
+``lm_slot``            2      slot of the landmark (0 to 2)
+``lm_index``           8      landmark number
+``lm_frame_end``       1      frame-end token, which has no slot
+``lm_u``, ``lm_v``     17     predicted pixel, signed Q12.4
+``lm_hw_x``,           11     gate half-widths, unsigned Q7.4
+``lm_hw_y``
+``lm_a``, ``lm_b``,    16     information terms, signed Q2.13
+``lm_c``
+=====================  =====  ===================================================
+
+4.3 Query load and slot release
+-------------------------------
+
+``fmu_lm_intake`` writes each descriptor beat into the array's query register
+of its slot with the signals in the following table. It writes a slot only
+while the slot is free or filling, never while the array may read it.
+
+=====================  =====  ===================================================
+Signal                 Width  Meaning
+=====================  =====  ===================================================
+``q_we``               1      write strobe
+``q_slot``             2      slot
+``q_beat``             2      descriptor beat b, bytes 16b to 16b + 15
+``q_data``             128    descriptor bytes, byte i at bits [8i+7:8i]
+``slot_release``       1      pulse from the tracker, the slot is free again
+``slot_release_id``    2      slot being released
+=====================  =====  ===================================================
+
+The tracker releases a slot when the landmark's result word has been written,
+at which point its last item has left the array and no later reader needs its
+query.
+
+4.4 Survivor stream
+-------------------
+
+``fmu_gate`` passes its survivors to ``fmu_fetch`` with the signals in the
+following table. The items travel on to the array and the tracker with the
+same tags.
+
+=====================  =====  ===================================================
+Signal                 Width  Meaning
+=====================  =====  ===================================================
+``sv_valid``           1      item offered
+``sv_ready``           1      item taken
+``sv_kp``              9      keypoint number
+``sv_has_kp``          1      the item carries a keypoint
+``sv_slot``            2      slot of its landmark
+``sv_lm_index``        8      landmark number
+``sv_lm_end``          1      last item of its landmark
+``sv_frame_end``       1      frame-end token
+=====================  =====  ===================================================
+
+The end of a landmark travels on its last survivor. A landmark with no
+survivor gives one item with ``sv_has_kp`` = 0 and ``sv_lm_end`` = 1. The
+array swaps queries between landmarks with no dead cycle. The tracker's
+conflict-table update is one read and one write per candidate, and a read of
+a word with a write in flight takes the newest data for that word, compared
+on the word address (keypoint number >> 1).
+
+4.5 Control signals
+-------------------
+
+The remaining signals between the units are given in the following table.
+Single-cycle pulses are marked.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``match_done`` (pulse)
+     - tracker, ctrl
+     - frame-end token reached the tracker after all earlier result writes
+   * - ``final_start`` (pulse)
+     - ctrl, final pass
+     - Final has been entered
+   * - ``lm_total[8:0]``
+     - intake, final pass
+     - number of landmark numbers given in the frame
+   * - ``final_done`` (pulse)
+     - final pass, ctrl
+     - terminator accepted on ``res_*``
+   * - ``gate_idle``, ``fetch_idle``, ``array_idle``, ``tracker_idle``
+     - each unit, ctrl
+     - the unit holds no landmark, candidate or token (abort drain)
+   * - ``kp_dropped_inc`` (pulse)
+     - loader, ctrl
+     - one keypoint dropped
+   * - ``lm_count_inc``, ``lm_dropped_inc`` (pulses)
+     - intake, ctrl
+     - one landmark record taken, one discarded
+   * - ``cand_inc`` (pulse)
+     - tracker, ctrl
+     - one candidate, a survivor with a keypoint
+   * - ``match_inc`` (pulse)
+     - final pass, ctrl
+     - one pair record sent
+   * - ``cfg_sx[2:0]``, ``cfg_sy[2:0]``, ``cfg_gate_thr[15:0]``,
+       ``cfg_ratio[7:0]``
+     - ctrl, units
+     - configuration copied at Load entry
+   * - ``cfg_enable``, ``cfg_instance[1:0]``
+     - ctrl, units
+     - live register values
+
+``fmu_final_pass`` drives ``res_data`` and ``res_valid`` and reads
+``res_ready`` directly.
+
+5 Landmark chain
+================
+
+The chain carries one beat a cycle through three registers in each direction.
+A beat passes the input register at the west pins, one middle stage near the
+centre (the head of the forward buffer or its bypass) and the output register
+at the east pins. A credit passes an input register at the east pins, the
+credit counter at the middle and the output register at the west pins. The
+pin-to-pin latencies and credit rules seen at the ports are those of the
+Mantella-FMU Interface Specification, Sections 2.2 and 4.2.
+
+Own beats enter the forward buffer in arrival order with the forwarded beats
+and leave at its head into the three landmark slots. An own beat at the head waits for a free slot, and the beats
+behind it wait with it. An entry freed by a beat leaving east or into a slot
+returns one credit through the counter and the west output register.
+
+The buffer depth of ten covers the credit round trip. A beat that reaches the
+receiver's west pins in cycle t frees its entry when it leaves the middle
+stage, and its credit appears on the receiver's west pins about three cycles
+after t. The credit passes the sender's east input register and counter and
+lets the sender put a new beat on its pins about three cycles after that.
+Allowing for a beat that waits a cycle or two at the head, a credit returns
+in six to eight cycles, so ten entries sustain one beat a cycle with margin.
+
+6 Clocks, resets and crossings
+==============================
+
+6.1 Clocks
+----------
+
+The two clocks are given in the following table. In shift mode ``scan_en``
+and ``test_mode`` are 1.
+
+==========  ==========  ==========  =====================================
+Clock       func        shift       Sinks
+==========  ==========  ==========  =====================================
+``clk``     0.9375 ns   10 ns       core registers, clock gates and the
+                                    eight SRAM clock pins
+``hclk``    2.5 ns      10 ns       AHB-Lite slave and ``irq``
+==========  ==========  ==========  =====================================
+
+6.2 Crossings
+-------------
+
+A register access crosses from ``hclk`` to ``clk`` by a four-phase request
+and acknowledge handshake. The crossings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 16 48
+
+   * - Signal
+     - Direction
+     - Method
+   * - access request
+     - hclk to clk
+     - ``fmu_sync``
+   * - address, write data, write flag
+     - hclk to clk
+     - held stable from before the request rises until the acknowledge is seen
+   * - acknowledge
+     - clk to hclk
+     - ``fmu_sync``
+   * - read data and response
+     - clk to hclk
+     - held stable from before the acknowledge rises until the request falls
+   * - frame-done interrupt level
+     - clk to hclk
+     - ``fmu_sync``
+   * - core reset state
+     - clk to hclk
+     - ``fmu_reset_sync`` on ``hclk``
+
+All paths between the clocks are held to at most 0.9375 ns by a maximum-delay
+constraint in place of a setup check. A held value is sampled no earlier than
+two destination clock edges after its qualifying request or acknowledge
+arrives, which is later than one core period after launch, so this bound lets
+it settle before it is used. The asynchronous reset inputs are bounded the
+same way, so that an assertion reaches each synchronizer within one core
+period.
+
+6.3 Resets
+----------
+
+Each reset is active low, asserted asynchronously and released through a
+two-stage ``fmu_reset_sync``. Those synchronizer flip-flops are the only ones
+with an asynchronous reset, because no ASAP7 scan flip-flop has one. What a
+reset of one domain alone does is given in the following table (Mantella-FMU
+Interface Specification, Sections 7 and 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - Domain in reset
+     - Other domain
+   * - ``rst_n``
+     - Phase, registers, chain and credits, slots, pipelines and counters
+       are reset, and the memories keep their contents. ``kp_ready``,
+       ``res_valid``, ``chain_e_valid`` and ``chain_w_credit`` are low.
+     - The fabric side keeps running. An access pending or arriving during
+       the reset ends with ERROR, and the request in flight is withdrawn.
+       ``irq`` falls as ``FRAME_DONE`` is cleared.
+   * - ``hresetn``
+     - The AHB-Lite slave and ``irq`` are reset, with ``hreadyout`` high,
+       ``hresp`` OKAY and ``irq`` low. The address-phase capture is not
+       reset.
+     - The core keeps running and its registers keep their values. A pending
+       access is abandoned, and its write may or may not take effect. After
+       the release ``irq`` follows the frame-done interrupt level again.
+
+The fabric side learns of the core reset's release through the two ``hclk``
+stages of its ``fmu_reset_sync``, which takes ``rst_n`` from the pin. An
+access whose address phase is taken at the first rising edge of ``hclk``
+after ``rst_n`` rises therefore receives ERROR. One taken at the fourth edge
+or later is performed, and at the second or third edge either outcome can
+occur.
+
+The address-phase capture of the AHB-Lite slave lies outside the synchronized
+fabric reset. After ``hresetn`` rises, the synchronized reset stays asserted
+for up to two more ``hclk`` edges. An access presented in that window is
+captured, held with ``hreadyout`` low until the slave is running, and then
+performed. Without this, an access acknowledged in the window would be lost.
+
+6.4 Minimum reset length
+------------------------
+
+Each reset must be held low for at least 10 ns in functional mode. The
+synchronizers assert at once and hold their output for two edges after the
+release, so each synchronously reset register sees at least one clock edge
+in reset whatever the pulse length. The length is set instead by the access
+handshake in flight, whose request and acknowledge must both be low before
+the side that was reset leaves reset.
+
+Under ``rst_n`` the fabric side sees the core reset at once, answers ERROR and
+drops the request at its next ``hclk`` edge, at most 2.5 ns after the
+assertion. The core's request synchronizer is held in reset meanwhile, so
+after the release it samples a request that is already low. The core's
+acknowledge falls at its first ``clk`` edge in reset and has passed the
+fabric synchronizer long before the fabric side sees the release.
+
+Under ``hresetn`` the steps are sequential. They are given in the following
+table with their latest time after the assertion.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 76 24
+
+   * - Step
+     - Latest (ns)
+   * - Fabric side drops the request at its next ``hclk`` edge
+     - 2.5
+   * - Core side sees the request low through two ``fmu_sync`` stages and
+       one further ``clk`` cycle for metastability
+     - 5.3
+   * - Core side drops the acknowledge at its next ``clk`` edge
+     - 6.3
+
+The acknowledge must be low before the fabric's acknowledge synchronizer
+leaves reset, so ``hresetn`` needs 6.3 ns and ``rst_n`` 2.5 ns. The common
+minimum of 10 ns, four ``hclk`` periods and more than ten ``clk`` periods,
+covers both with at least 3.7 ns for wire delay and the synchronizers'
+minimum reset pulse width. The first access after either reset then starts a
+clean handshake. The resets may be asserted alone or together and in any order.
+
+7 Timing budgets
+================
+
+7.1 Targets
+-----------
+
+The specification's limits are given in the following table. Port budgets
+count from the mean clock arrival at the registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Item
+     - Limit
+   * - Setup
+     - SS, 0.63 V, 100 C, 5% OCV, all modes
+   * - Hold
+     - SS and FF, 5% OCV, all modes
+   * - Setup uncertainty
+     - 28 ps ``clk``, 75 ps ``hclk``
+   * - Hold uncertainty
+     - 10 ps
+   * - Chain ports, input and output delay
+     - 330 ps (abutting neighbour)
+   * - Keypoint input delay
+     - 515 ps (detector across the die)
+   * - Result output delay
+     - 420 ps
+   * - AHB-Lite input and output delay
+     - 1.25 ns
+   * - Clock insertion at SS
+     - at most 350 ps
+   * - Clock skew at SS
+     - at most 80 ps
+   * - Threshold voltage
+     - SLVT at most 32% of cells, LVT unrestricted
+   * - Outline
+     - 2:1 (W:H) at 53% utilization, fixed at RTL freeze
+   * - Routing
+     - signals and clocks on M1 to M7, M8 and M9 for power
+   * - Static IR drop
+     - at most 3% per rail, bump to cell
+
+7.2 Core stage
+--------------
+
+A register-to-register stage on ``clk`` at SS has the budget derived in the
+following table. The clock derate counts only the clock paths below the last
+common buffer, taken as half of the planned insertion on each side. Cell
+figures are the kit's SS Liberty for ``SDFHx1_ASAP7_75t_L`` at a moderate
+load and slew.
+
+======================================================  ==========
+Item                                                    ps
+======================================================  ==========
+Period                                                  937.5
+Setup uncertainty                                       -28.0
+Clock derate, 5% of 150 ps on launch and on capture     -15.0
+Remaining after clock terms                             894.5
+Data path after 5% derate (894.5 / 1.05)                852
+Clock to output of the launching flip-flop              -95
+Setup of the capturing flip-flop                        -35
+Left for logic and wire                                 722
+======================================================  ==========
+
+7.3 Bank read and chain hops
+----------------------------
+
+The abstract SRAM model gives 218 ps from clock to read data at every corner,
+because it holds typical data only. The budget takes 240 ps at SS, 10% over
+the model, and marks the figure as an estimate. A bank read to the row
+register then leaves 852 - 240 - 35 = 577 ps for the wire from the bank's pin
+edge to the centre and the four-way bank multiplexer. Paths into an SRAM leave
+852 - 95 - 50 = 707 ps, with the model's 50 ps input setup.
+
+The chain crosses the full width of about 278 um in two register hops of
+about 139 um each, from a pin register to the middle stage and on to the other
+pin register. Each hop has the 722 ps of Section 7.2 for the buffered route
+and the forward buffer's multiplexer. Pipelining cannot shorten this path,
+because the pin-to-pin latency is fixed at three registers.
+
+The port budgets leave little inside the macro. A chain input has
+(894.5 - 330) / 1.05 - 35 = 503 ps from its pin to its input register, and a
+keypoint input (894.5 - 515) / 1.05 - 35 = 326 ps, so both input registers
+stand beside their pins. Outputs are driven from registers at the pins. The
+minimum input and output delays are zero, so the macro's hold checks make
+each port path hold-safe without help from the neighbour.
+
+7.4 Trial netlist
+-----------------
+
+While the trial netlist is timed, the RTL is changed until placed timing at
+SS, with scan flip-flops, clock gates, OCV and uncertainty, is within 47 ps
+(5% of the period) of closing. The clock tree and repair stages close the
+rest.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a 2:1 rectangle at 53% utilization, with cells, tap cells and
+macros counted over the core. The estimate in the following table splits the
+48,000 placed cells of Section 2.1 into flip-flops, adder cells and other
+cells, with the cell areas of the kit's LVT LEF. The flip-flop count follows
+from the registers of Section 2.1, chiefly the forward buffer (about 1,300),
+the query registers (1,536) and the gate and array pipelines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 14 18 22
+
+   * - Item
+     - Count
+     - Area each (um2)
+     - Area (um2)
+   * - Scan flip-flops (``SDFHx1``)
+     - 7,000
+     - 0.3645
+     - 2,551.5
+   * - Adder cells (``FAx1``, ``XOR2x1``, ``MAJx2``, mean)
+     - 6,000
+     - 0.17
+     - 1,020.0
+   * - Other logic, buffers and clock tree (x1 gates to ``BUFx4``, mean)
+     - 35,000
+     - 0.09
+     - 3,150.0
+   * - Tap and end cells (``TAPCELL``)
+     - 5,000
+     - 0.0292
+     - 145.8
+   * - ``fakeram7_256x256``
+     - 4
+     - 2,793.0
+     - 11,172.0
+   * - ``fakeram_256x64``
+     - 3
+     - 702.24
+     - 2,106.7
+   * - ``fakeram7_256x34``
+     - 1
+     - 375.06
+     - 375.1
+   * - Total
+     -
+     -
+     - 20,521.1
+
+At 53% the core needs 20,521 / 0.53 = 38,719 um2, so H = (38,719 / 2)^0.5 =
+139.1 um and W = 278.3 um. Rounded to whole rows this is 515 rows of 0.27 um,
+a core of 278.1 by 139.05 um at 53.1%. The macros take 35% of the core and
+the standard cells 18%. The die keeps the 2:1 ratio, with the core inset by
+the same margin on all sides. At RTL freeze the same arithmetic is done with
+the measured cell area, and the outline is then fixed.
+
+8.2 Macro placement
+-------------------
+
+ASAP7 is a FinFET process, so all gates must run in one direction and the
+macros are placed only in R0, R180, MX or MY. Upright, a 256x256 bank is 84 um
+high, and a north bank above a south bank would need 168 um of a 139 um core.
+The banks therefore stand as two facing pairs. In each pair the west bank is
+mirrored MY, so its pins face east, and the east bank stands in R0 with its
+pins facing west. The channel between them carries both banks' read and write
+buses.
+
+* The first pair stands against the north edge, west of the centre.
+* The second pair stands against the south edge, east of the centre.
+* ``fmu_fetch`` and ``fmu_dist_array`` sit at the centre, between the two
+  pairs, with the bank read buses converging on the row register.
+* ``u_kp_pos`` and ``u_cell_index`` stand against the north edge east of the
+  centre, above the south pair, with ``fmu_gate`` beside them.
+* ``u_conflict`` and ``u_lm_result`` stand against the south edge west of the
+  centre, below the north pair, with ``fmu_tracker`` and ``fmu_final_pass``
+  beside them and near the result pins.
+
+Each pair leaves 139 - 84 = 55 um of core height beside it, which holds the
+42 um small macros. The chain pins sit at mid-height on both side edges, so
+each pair stands clear of its side edge by a strip that holds the chain's pin
+registers. The exact coordinates are set by the floorplan script.
+
+8.3 Logic and pins
+------------------
+
+The chain's forward path runs from the west pins through the middle stage
+near the centre to the east pins, and own beats leave the forward buffer
+there into ``fmu_lm_intake``, next to the query registers. The loader's input
+registers stand at the keypoint pins.
+
+The chain pins sit at mid-height on the west and east edges on M4 and M6.
+Each west pin has its twin on the east edge (``chain_w_data[i]`` and
+``chain_e_data[i]``, ``chain_w_credit`` and ``chain_e_credit``) at the same
+offset, on the same layer and with the same width. The keypoint and result
+pins use the south edge. The AHB-Lite, clock, reset and test pins use the
+north edge, where ``fmu_ahb_bridge`` sits.
+
+9 Clock tree
+============
+
+The ``clk`` pin is at the centre of the north edge. A trunk on M7 and M6 with
+a non-default rule runs to the centre of the core and splits into an H-tree
+to the four quadrants, and the tree builder works below the H-tree's leaf
+points. The SRAM clock pins are sinks of the register tree like any
+flip-flop, although each loads the tree with 25 fF, about fifty flip-flop
+clock pins.
+
+The plan is an insertion of at most 300 ps at SS, 50 ps inside the limit, and
+a skew of at most 60 ps, 20 ps inside the limit. Both are measured by the
+project's own script over all register and SRAM clock pins, because the
+sign-off figures leave the SRAM clock pins out.
+
+The insertion limit bounds the OCV on chain paths between instances. Two
+neighbours share only the top's tree, so the 5% derate applies to each
+instance's whole insertion, which at 300 ps costs 15 ps on each side of a
+chain path. The skew bound limits the difference between the east output
+register of one instance and the west input register of the next, once the
+top has balanced the four roots.
+
+``hclk`` has a local tree in the north window. In shift mode both clocks run
+at 100 MHz on the same trees.
+
+10 Power grid and IR drop
+=========================
+
+The standard-cell rails run on M1 and M2. Straps on M5 to M7 carry the via
+stacks and form a grid over each macro, which reaches the macro's M4 supply
+pins. The main straps run on M8 and M9, and the block's power pins are on M9.
+
+The 3% limit covers the drop from bump to cell, and the block's drop adds to
+the top's. The plan shares it as given in the following table.
+
+==========================================  ========  ==================
+Level                                       Share     At 0.7 V
+==========================================  ========  ==================
+Block, M9 power pins to cell                2.0%      14 mV
+Top, bump to the block's M9 power pins      1.0%      7 mV
+==========================================  ========  ==================
+
+The block's analysis feeds each supply at all of its M9 pins, which assumes
+that the chip's grid reaches each M9 strap of the macro. The block is held to
+its 2.0% share, and the top must keep its drop within 1.0%. The analysis
+takes 2.0 mW for each 256x256 macro and 0.6 mW for each smaller one, 10.4 mW
+for the eight, because the abstract models carry no power data. All IR
+figures of the block are therefore estimates.
+
+11 Test
+=======
+
+The design has full scan. All flip-flops except those of the reset
+synchronizers are scan flip-flops. The chains are stitched by location after
+global placement, with one clock domain per chain and at most about 800
+flip-flops per chain. There are 16 chains (``scan_in[15:0]``,
+``scan_out[15:0]``), 15 on ``clk`` and one on ``hclk``. At the estimate of
+Section 8.1 a ``clk`` chain holds about 470 flip-flops. The RTL ties
+``scan_out`` low until stitching.
+
+In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz,
+and ``rst_n`` and ``hresetn`` are held high. Each clock gate's ``SE`` input is
+``test_mode`` or ``scan_en``, so all gates are open in shift and, with
+``test_mode``, in capture. The synchronous resets act through the flip-flops'
+data inputs, which the scan multiplexer bypasses during shift. The SRAM
+macros are outside the chains, and their abstract models offer no memory
+test.
+
+12 Throughput
+=============
+
+The throughput goal is the testbench figure ``lane_cycles_per_candidate``,
+at most 66 against the ideal of 64. The figure is L times the cycles from the
+first to the last candidate of the match phase, divided by the number of
+candidates less one. The sustained workload that sets it is the testbench run
+``test=workload``, which also gives the activity for the power analysis. It
+keeps the array the bottleneck with at least ten candidates per landmark on
+average and at least half of the gated keypoints passing, above the 37.5%
+derived in Section 2.1, and it includes empty and one-candidate landmarks.
+
+The run ``test=typical`` sends a typical frame with the four destinations
+interleaved on the chain and reports ``typical_lane_cycles_per_candidate``
+without a goal. It shows the gate and chain limits. With four instances fed,
+the chain gives each one landmark every 20 cycles at most, which keeps the
+array busy only at ten or more candidates per landmark at L = 32, or five at
+L = 16.
+
+13 RTL freeze
+=============
+
+RTL freeze is declared when the trial netlist meets Section 7.4 and L has
+been set by the rule of Section 1.2. At freeze the outline is computed from
+the measured cell area as in Section 8.1 and is then fixed.
