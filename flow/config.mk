@@ -1,0 +1,87 @@
+# ============================================================================
+# config.mk
+# Flow settings of mantella_fmu by stage
+# ============================================================================
+
+# ---------------------------------------------------------------- design
+export DESIGN        = mantella_fmu
+export LANES        ?= 32
+export THREADS      ?= 8
+export PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+
+RTL_FILES ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'),$(sort $(wildcard rtl/*.sv)))
+export RTL_FILES
+
+# ---------------------------------------------------------------- kit views
+LIB_DIR      = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR      = $(PLATFORM_DIR)/lef
+CELL_GROUPS  = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
+               SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
+slow_libs    = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(1),$(CELL_GROUPS)))
+
+export MACROS      = fakeram7_256x256 fakeram_256x64 fakeram7_256x34
+export TECH_LEF    = $(LEF_DIR)/asap7_tech_1x_201209.lef
+export CELL_LEFS   = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                     $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+export MACRO_LEFS  = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+export MACRO_LIBS  = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+export TRACKS_TCL  = $(PLATFORM_DIR)/openRoad/make_tracks.tcl
+export RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
+
+# LVT and SLVT carry the logic. RVT is read for the boundary driver now and
+# for hold buffers after the clock tree.
+export SLOW_LIBS   = $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT)
+
+# ---------------------------------------------------------------- synthesis
+export SYNTH_EFFORT   ?= medium
+export SYNTH_SDC       = constraints/func.sdc
+export DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
+export SYNTH_DONT_USE  = $(DONT_USE) SDF* ICG*
+export SLVT_MAX_PCT    = 32
+
+# ---------------------------------------------------------------- floorplan
+# The outline is a trial until RTL freeze, when it is set from the measured
+# cell area at the target utilization with macros counted.
+export DIE_WIDTH          = 276.48
+export DIE_HEIGHT         = 138.24
+export CORE_MARGIN        = 1.08
+export UTILIZATION_TARGET = 53
+export OUTLINE_FROZEN     = 0
+
+export BANK_CHANNEL     = 24.0
+export CENTRE_GAP       = 50.0
+export GATE_MACROS_X    = 60.0
+export GATE_CHANNEL     = 18.5
+export TRACKER_CHANNEL  = 20.0
+export MACRO_HALO       = 2.16
+export TAP_DISTANCE     = 25
+
+# ---------------------------------------------------------------- pins
+export CHAIN_PIN_LAYERS   = M4 M6
+export WINDOW_PIN_LAYERS  = M5 M7
+export CHAIN_PIN_PITCH    = 0.384
+export WINDOW_PIN_PITCH   = 0.288
+export PIN_LENGTH         = 0.120
+export SOUTH_WINDOW_X     = 134.0
+export NORTH_WINDOW_X     = 138.24
+
+# ---------------------------------------------------------------- power grid
+# Each strap set is width, spacing between VSS and VDD, pitch and offset, in um.
+export PDN_M5      = 0.120 0.072  4.32 1.08
+export PDN_M6      = 0.288 0.096  8.64 1.08
+export PDN_M7      = 0.544 0.128 17.28 2.16
+export PDN_M8      = 1.600 1.000 17.28 2.16
+export PDN_M9      = 1.600 1.000 17.28 4.32
+export PDN_PIN_LAYER = M9
+
+# ---------------------------------------------------------------- placement
+export PLACE_DENSITY     = 0.60
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export MAX_SUPPLY_LAYER  = M9
+
+# ---------------------------------------------------------------- scan
+export SCAN_CHAINS        = 16
+export SCAN_MAX_LENGTH    = 800
+export SCAN_FABRIC_CHAIN  = 15
+export SCAN_FABRIC_CLOCK  = hclk
