@@ -89,6 +89,39 @@ module fmu_gate (
     // Gate box
     // ========================================================================
 
+    // The offered landmark is registered as it comes, because the intake
+    // selects it from its slots in the same cycle.
+    logic        entry_valid;
+    logic [1:0]  entry_kind;
+    logic [1:0]  entry_slot;
+    logic [16:0] entry_u;
+    logic [16:0] entry_v;
+    logic [10:0] entry_hw_x;
+    logic [10:0] entry_hw_y;
+    logic        entry_take;
+
+    assign lm_ready = ~entry_valid | entry_take;
+    assign accept   = lm_valid & lm_ready;
+
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            entry_valid <= 1'b0;
+        end else if (lm_ready) begin
+            entry_valid <= lm_valid;
+        end
+    end
+
+    always_ff @(posedge clk) begin
+        if (accept) begin
+            entry_kind <= lm_frame_end ? ITEM_FRAME : ITEM_DATA;
+            entry_slot <= lm_slot;
+            entry_u    <= lm_u;
+            entry_v    <= lm_v;
+            entry_hw_x <= lm_hw_x;
+            entry_hw_y <= lm_hw_y;
+        end
+    end
+
     // box edges in pixels
     logic               edge_valid;
     logic [1:0]         edge_kind;
@@ -99,25 +132,24 @@ module fmu_gate (
     logic signed [17:0] row_high_sum;
     logic               edge_take;
 
-    assign lm_ready = ~edge_valid | edge_take;
-    assign accept   = lm_valid & lm_ready;
+    assign entry_take = entry_valid & (~edge_valid | edge_take);
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             edge_valid <= 1'b0;
-        end else if (lm_ready) begin
-            edge_valid <= lm_valid;
+        end else if (~edge_valid | edge_take) begin
+            edge_valid <= entry_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (accept) begin
-            edge_kind       <= lm_frame_end ? ITEM_FRAME : ITEM_DATA;
-            edge_slot       <= lm_slot;
-            column_low_sum  <= $signed({lm_u[16], lm_u}) - $signed({7'd0, lm_hw_x});
-            column_high_sum <= $signed({lm_u[16], lm_u}) + $signed({7'd0, lm_hw_x});
-            row_low_sum     <= $signed({lm_v[16], lm_v}) - $signed({7'd0, lm_hw_y});
-            row_high_sum    <= $signed({lm_v[16], lm_v}) + $signed({7'd0, lm_hw_y});
+        if (entry_take) begin
+            edge_kind       <= entry_kind;
+            edge_slot       <= entry_slot;
+            column_low_sum  <= $signed({entry_u[16], entry_u}) - $signed({7'd0, entry_hw_x});
+            column_high_sum <= $signed({entry_u[16], entry_u}) + $signed({7'd0, entry_hw_x});
+            row_low_sum     <= $signed({entry_v[16], entry_v}) - $signed({7'd0, entry_hw_y});
+            row_high_sum    <= $signed({entry_v[16], entry_v}) + $signed({7'd0, entry_hw_y});
         end
     end
 
@@ -462,8 +494,13 @@ module fmu_gate (
     } test_tag_t;
 
     // word read
-    logic      read_valid;
-    test_tag_t read_tag;
+    logic       read_valid;
+    test_tag_t  read_tag;
+    logic [1:0] read_entry;
+
+    // Slot 3 never occurs. It reads entry 2 of the landmark tables, so that
+    // no read passes their end.
+    assign read_entry = read_tag.slot[1] ? 2'd2 : {1'b0, read_tag.slot[0]};
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -483,13 +520,15 @@ module fmu_gate (
         end
     end
 
-    // registered position word
+    // registered position word and landmark centre
     logic        position_valid;
     test_tag_t   position_tag;
     logic [14:0] low_x;
     logic [14:0] low_y;
     logic [14:0] high_x;
     logic [14:0] high_y;
+    logic [16:0] position_u;
+    logic [16:0] position_v;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -510,6 +549,8 @@ module fmu_gate (
             low_y        <= kp_pos_rdata[29:15];
             high_x       <= kp_pos_rdata[46:32];
             high_y       <= kp_pos_rdata[61:47];
+            position_u   <= landmark_u[read_entry];
+            position_v   <= landmark_v[read_entry];
         end
     end
 
@@ -541,6 +582,22 @@ module fmu_gate (
         end
     end
 
+    // information terms beside the second stage
+    logic [1:0]  test_entry;
+    logic [15:0] test_a;
+    logic [15:0] test_b;
+    logic [15:0] test_c;
+
+    assign test_entry = test_tag[1].slot[1] ? 2'd2 : {1'b0, test_tag[1].slot[0]};
+
+    always_ff @(posedge clk) begin
+        if (test_valid[1]) begin
+            test_a <= landmark_a[test_entry];
+            test_b <= landmark_b[test_entry];
+            test_c <= landmark_c[test_entry];
+        end
+    end
+
     // Mahalanobis tests of both keypoints of the word
     logic low_pass;
     logic high_pass;
@@ -549,11 +606,11 @@ module fmu_gate (
         .clk       (clk),
         .x         (low_x),
         .y         (low_y),
-        .u         (landmark_u[position_tag.slot]),
-        .v         (landmark_v[position_tag.slot]),
-        .a         (landmark_a[test_tag[2].slot]),
-        .b         (landmark_b[test_tag[2].slot]),
-        .c         (landmark_c[test_tag[2].slot]),
+        .u         (position_u),
+        .v         (position_v),
+        .a         (test_a),
+        .b         (test_b),
+        .c         (test_c),
         .threshold (cfg_gate_thr),
         .pass      (low_pass)
     );
@@ -562,11 +619,11 @@ module fmu_gate (
         .clk       (clk),
         .x         (high_x),
         .y         (high_y),
-        .u         (landmark_u[position_tag.slot]),
-        .v         (landmark_v[position_tag.slot]),
-        .a         (landmark_a[test_tag[2].slot]),
-        .b         (landmark_b[test_tag[2].slot]),
-        .c         (landmark_c[test_tag[2].slot]),
+        .u         (position_u),
+        .v         (position_v),
+        .a         (test_a),
+        .b         (test_b),
+        .c         (test_c),
         .threshold (cfg_gate_thr),
         .pass      (high_pass)
     );
@@ -685,13 +742,15 @@ module fmu_gate (
     // ========================================================================
 
     // A word with two survivors is sent as two items, low keypoint first.
-    survivor_t survivor_head;
-    logic      head_two;
-    logic      low_sent;
-    logic      head_first_of_two;
-    logic      handshake;
+    survivor_t  survivor_head;
+    logic [1:0] head_entry;
+    logic       head_two;
+    logic       low_sent;
+    logic       head_first_of_two;
+    logic       handshake;
 
     assign survivor_head     = survivor_queue[survivor_read];
+    assign head_entry        = survivor_head.slot[1] ? 2'd2 : {1'b0, survivor_head.slot[0]};
     assign head_two          = survivor_head.mask == 2'b11;
     assign head_first_of_two = head_two & ~low_sent;
     assign handshake         = sv_valid & sv_ready;
@@ -709,7 +768,7 @@ module fmu_gate (
     assign sv_kp        = {survivor_head.word, survivor_head.mask[1] & (~survivor_head.mask[0] | low_sent)};
     assign sv_has_kp    = survivor_head.mask != 2'b00;
     assign sv_slot      = survivor_head.slot;
-    assign sv_lm_index  = landmark_index[survivor_head.slot];
+    assign sv_lm_index  = landmark_index[head_entry];
     assign sv_lm_end    = survivor_head.landmark_end & ~head_first_of_two;
     assign sv_frame_end = survivor_head.frame_end;
 
@@ -717,7 +776,7 @@ module fmu_gate (
     // Idle
     // ========================================================================
 
-    assign gate_idle = ~(edge_valid | box_valid | walker_valid
+    assign gate_idle = ~(entry_valid | edge_valid | box_valid | walker_valid
                         | index_read_valid | index_data_valid | (range_count != 3'd0)
                         | cursor_valid | read_valid | position_valid
                         | test_valid[1] | test_valid[2] | test_valid[3] | test_valid[4] | test_valid[5]

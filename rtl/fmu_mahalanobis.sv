@@ -52,12 +52,13 @@ module fmu_mahalanobis (
     // Products of differences
     // ========================================================================
 
+    // The squares are never negative and at most 2^18.
     logic signed [23:0] dx_dx;
     logic signed [23:0] dx_dy;
     logic signed [23:0] dy_dy;
-    logic signed [19:0] xx;
+    logic [18:0]        xx;
     logic signed [19:0] xy;
-    logic signed [19:0] yy;
+    logic [18:0]        yy;
     logic               saturated2;
 
     assign dx_dx = dx * dx;
@@ -65,9 +66,9 @@ module fmu_mahalanobis (
     assign dy_dy = dy * dy;
 
     always_ff @(posedge clk) begin
-        xx         <= 20'(dx_dx >>> 4);
+        xx         <= 19'(dx_dx >>> 4);
         xy         <= 20'(dx_dy >>> 4);
-        yy         <= 20'(dy_dy >>> 4);
+        yy         <= 19'(dy_dy >>> 4);
         saturated2 <= saturated1;
     end
 
@@ -92,11 +93,11 @@ module fmu_mahalanobis (
     logic               saturated3;
 
     assign a_low_product  = $signed(a) * $signed({1'b0, xx[9:0]});
-    assign a_high_product = $signed(a) * $signed(xx[19:10]);
+    assign a_high_product = $signed(a) * $signed({1'b0, xx[18:10]});
     assign b_low_product  = $signed(b) * $signed({1'b0, xy[9:0]});
     assign b_high_product = $signed(b) * $signed(xy[19:10]);
     assign c_low_product  = $signed(c) * $signed({1'b0, yy[9:0]});
-    assign c_high_product = $signed(c) * $signed(yy[19:10]);
+    assign c_high_product = $signed(c) * $signed({1'b0, yy[18:10]});
 
     always_ff @(posedge clk) begin
         a_low      <= a_low_product;

@@ -121,7 +121,8 @@ module fmu_tracker (
         end
     end
 
-    // ratio product
+    // The ratio test is completed here, so that the result word is written
+    // from registers alone.
     logic        result_valid;
     logic        result_frame;
     logic [21:0] result_best;
@@ -129,9 +130,12 @@ module fmu_tracker (
     logic [8:0]  result_kp;
     logic [7:0]  result_lm_index;
     logic [1:0]  result_slot;
-    logic        result_none;
-    logic        result_single;
-    logic [29:0] result_product;
+    logic        result_pass;
+    logic        end_none;
+    logic        end_single;
+
+    assign end_none   = end_best == DISTANCE_NONE;
+    assign end_single = end_second == DISTANCE_NONE;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
@@ -149,18 +153,14 @@ module fmu_tracker (
             result_kp       <= end_kp;
             result_lm_index <= end_lm_index;
             result_slot     <= end_slot;
-            result_none     <= end_best == DISTANCE_NONE;
-            result_single   <= end_second == DISTANCE_NONE;
-            result_product  <= 30'(cfg_ratio) * 30'(end_second);
+            result_pass     <= ~end_none & (end_single | ({end_best, 8'd0} <= 30'(cfg_ratio) * 30'(end_second)));
         end
     end
 
-    // ratio test and result write
+    // result write
     logic result_write;
-    logic result_pass;
 
     assign result_write = result_valid & ~result_frame;
-    assign result_pass  = ~result_none & (result_single | ({result_best, 8'd0} <= result_product));
 
     assign lm_result_ce    = result_write;
     assign lm_result_we    = result_write;
@@ -177,22 +177,27 @@ module fmu_tracker (
 
     // The read of a candidate's word is issued in its arrival cycle and has
     // priority on the port. Candidates are at least two cycles apart, so a
-    // write waits at most one cycle and at most one write is in flight between
-    // a read and its merge. That write is forwarded when it went out after
-    // the read, compared on the word address.
+    // write waits at most one cycle, and the only write that a read can miss
+    // is the one still pending in the cycle after it. That write is
+    // forwarded in the read data cycle, compared on the word address.
     logic        read_valid;
     logic [8:0]  read_kp;
     logic [7:0]  read_lm_index;
     logic [21:0] read_distance;
+    logic        read_forward;
+    logic [63:0] read_word;
 
     logic        merge_valid;
     logic [8:0]  merge_kp;
     logic [7:0]  merge_lm_index;
     logic [21:0] merge_distance;
-    logic [63:0] merge_stored;
+    logic        merge_old_valid;
+    logic [21:0] merge_old_distance;
+    logic        merge_pad;
+    logic [31:0] merge_other;
+    logic [31:0] read_own;
 
     logic        write_pending;
-    logic        write_issued;
     logic [7:0]  write_addr;
     logic [63:0] write_word;
     logic        write_now;
@@ -223,47 +228,45 @@ module fmu_tracker (
         end
     end
 
+    assign read_forward = write_pending & (write_addr == read_kp[8:1]);
+    assign read_word    = read_forward ? write_word : conflict_rdata;
+    assign read_own     = read_kp[0] ? read_word[63:32] : read_word[31:0];
+
+    // The unused top bit of the entry is written back as the load left it.
     always_ff @(posedge clk) begin
         if (read_valid) begin
-            merge_kp       <= read_kp;
-            merge_lm_index <= read_lm_index;
-            merge_distance <= read_distance;
-            merge_stored   <= conflict_rdata;
+            merge_kp           <= read_kp;
+            merge_lm_index     <= read_lm_index;
+            merge_distance     <= read_distance;
+            merge_old_valid    <= read_own[30];
+            merge_old_distance <= read_own[21:0];
+            merge_pad          <= read_own[31];
+            merge_other        <= read_kp[0] ? read_word[31:0] : read_word[63:32];
         end
     end
 
     // merge
-    logic        forward;
-    logic [63:0] merge_base;
-    logic        old_valid;
-    logic [21:0] old_distance;
     logic [30:0] new_entry;
     logic        replace;
     logic [63:0] merged_word;
 
-    assign forward      = (write_pending | write_issued) & (write_addr == merge_kp[8:1]);
-    assign merge_base   = forward ? write_word : merge_stored;
-    assign old_valid    = merge_kp[0] ? merge_base[62] : merge_base[30];
-    assign old_distance = merge_kp[0] ? merge_base[53:32] : merge_base[21:0];
-    assign new_entry    = {1'b1, merge_lm_index, merge_distance};
-    assign replace      = ~old_valid | (merge_distance < old_distance);
+    assign new_entry   = {1'b1, merge_lm_index, merge_distance};
+    assign replace     = ~merge_old_valid | (merge_distance < merge_old_distance);
+    assign merged_word = merge_kp[0] ? {merge_pad, new_entry, merge_other}
+                                     : {merge_other, merge_pad, new_entry};
 
-    assign merged_word = merge_kp[0] ? {merge_base[63], new_entry, merge_base[31:0]}
-                                     : {merge_base[63:31], new_entry};
-
-    // write
+    // A merge never meets a pending write, so the word is loaded on every
+    // merge and only the pending flag waits for the compare.
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             write_pending <= 1'b0;
-            write_issued  <= 1'b0;
         end else begin
             write_pending <= (merge_valid & replace) | (write_pending & candidate);
-            write_issued  <= write_now;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (merge_valid && replace) begin
+        if (merge_valid) begin
             write_addr <= merge_kp[8:1];
             write_word <= merged_word;
         end
