@@ -11,10 +11,11 @@ SHELL       := /bin/bash
 BUILD       ?= build/flow
 PYTHON      ?= python3
 
-.PHONY: all synth floorplan place picture check clean clean-synth clean-floorplan clean-place FORCE
+.PHONY: all synth floorplan place equivalence picture check clean clean-synth clean-floorplan clean-place \
+        clean-equivalence FORCE
 .DELETE_ON_ERROR:
 
-all: place picture check
+all: place equivalence picture check
 
 # ---------------------------------------------------------------- content stamps
 # A stage reruns only when the content of one of its inputs changes. Each
@@ -79,13 +80,14 @@ $(FLOORPLAN_DB): $(FLOORPLAN_STAMP)
 floorplan: $(FLOORPLAN_DB)
 
 # ---------------------------------------------------------------- placement
-PLACE_DIR   = $(BUILD)/place
-PLACE_DB    = $(PLACE_DIR)/3_place.odb
-PLACE_DEF   = $(PLACE_DIR)/3_place.def
-PLACE_STAMP = $(PLACE_DIR)/inputs.sha256
-PLACE_FILES = tools/stage.tcl flow/place.tcl flow/views.tcl flow/scan_stitch.tcl
-PLACE_VARS  = $(LAYOUT_VERSION) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_MAX_LENGTH) $(SCAN_FABRIC_CHAIN) \
-              $(SCAN_FABRIC_CLOCK) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+PLACE_DIR     = $(BUILD)/place
+PLACE_DB      = $(PLACE_DIR)/3_place.odb
+PLACE_DEF     = $(PLACE_DIR)/3_place.def
+PLACE_NETLIST = $(PLACE_DIR)/3_place.v
+PLACE_STAMP   = $(PLACE_DIR)/inputs.sha256
+PLACE_FILES   = tools/stage.tcl flow/place.tcl flow/views.tcl flow/scan_stitch.tcl
+PLACE_VARS    = $(LAYOUT_VERSION) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_MAX_LENGTH) $(SCAN_FABRIC_CHAIN) \
+                $(SCAN_FABRIC_CLOCK) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(PLACE_STAMP): $(FLOORPLAN_DB) FORCE
 	$(call stamp,$@,$(FLOORPLAN_DEF) $(PLACE_FILES) $(SYNTH_SDC),$(PLACE_VARS))
@@ -97,6 +99,36 @@ $(PLACE_DB): $(PLACE_STAMP)
 	    --slvt-max $(SLVT_MAX_PCT) | tee $(PLACE_DIR)/cell_report.txt
 
 place: $(PLACE_DB)
+
+# ---------------------------------------------------------------- equivalence
+# The equivalence checker proves the placed netlist, scan chains stitched,
+# equal to the RTL with scan_en and test_mode held at 0. The scan outputs
+# come off both sides, since the RTL ties them to 0. The hints are the inner
+# stages that synthesis writes beside its netlist.
+EQUIVALENCE_DIR     = $(BUILD)/equivalence
+EQUIVALENCE_INPUTS  = $(EQUIVALENCE_DIR)/inputs
+EQUIVALENCE_VERDICT = $(EQUIVALENCE_DIR)/verdict.txt
+EQUIVALENCE_STAMP   = $(EQUIVALENCE_DIR)/inputs.sha256
+EQUIVALENCE_FILES   = $(EQUIVALENCE_JOB) flow/remove_ports.py
+EQUIVALENCE_VARS    = $(EQUIVALENCE_VERSION) $(SYNTHESIS_VERSION) $(DESIGN) $(LANES) $(SLOW_LIBS) $(MACRO_LIBS) \
+                      $(SCAN_OUTPUTS) $(EQUIVALENCE_WALL)
+
+$(EQUIVALENCE_STAMP): $(PLACE_DB) FORCE
+	$(call stamp,$@,$(PLACE_NETLIST) $(RTL_FILES) $$(find $(SYNTH_DIR)/stages -type f | sort) $(EQUIVALENCE_FILES),\
+	    $(EQUIVALENCE_VARS))
+
+$(EQUIVALENCE_VERDICT): $(EQUIVALENCE_STAMP)
+	@rm -rf $@ $(EQUIVALENCE_INPUTS)
+	@mkdir -p $(EQUIVALENCE_INPUTS)
+	$(call run,$(EQUIVALENCE_DIR)/reference.log,$(call reference,$(EQUIVALENCE_INPUTS)/reference.v))
+	$(PYTHON) flow/remove_ports.py --netlist $(PLACE_NETLIST) --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) \
+	    --out $(EQUIVALENCE_INPUTS)/netlist.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIVALENCE_INPUTS)/stages
+	$(call equivalence_job,$(EQUIVALENCE_DIR)/job.yaml)
+	$(call run,$(EQUIVALENCE_DIR)/equivalence.log,$(call equivalence,$(EQUIVALENCE_DIR)))
+	$(call equivalence_verdict,$(EQUIVALENCE_DIR)/equivalence.log) | tee $@
+
+equivalence: $(EQUIVALENCE_VERDICT)
 
 # ---------------------------------------------------------------- checks and picture
 check: $(PLACE_DB)
@@ -117,7 +149,9 @@ clean-floorplan:
 	rm -rf $(FLOORPLAN_DIR)
 clean-place:
 	rm -rf $(PLACE_DIR)
+clean-equivalence:
+	rm -rf $(EQUIVALENCE_DIR)
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(EQUIVALENCE_DIR)
 
 FORCE:

@@ -85,3 +85,9 @@ export SCAN_CHAINS        = 16
 export SCAN_MAX_LENGTH    = 800
 export SCAN_FABRIC_CHAIN  = 15
 export SCAN_FABRIC_CLOCK  = hclk
+export SCAN_OUTPUTS       = scan_out
+
+# ---------------------------------------------------------------- equivalence
+# Wall-clock limit of the proof in seconds. A pass takes well under a minute,
+# and a faulty netlist can run to the limit without an answer.
+export EQUIVALENCE_WALL   = 480

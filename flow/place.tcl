@@ -47,3 +47,15 @@ if {[string trim $gaps] ne ""} {
 # ---------------------------------------------------------------- results
 write_db  $stage_dir/3_place.odb
 write_def $stage_dir/3_place.def
+
+# Taps, end caps and fill carry no logic, so the netlist for the
+# equivalence check leaves them out.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $stage_dir/3_place.v
