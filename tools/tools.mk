@@ -23,3 +23,29 @@ LAYOUT_VERSION    := $(shell laypnr -version 2>/dev/null | head -1)
 # ---------------------------------------------------------------- viewer
 # Pictures come from OpenROAD, which reads the DEF that laypnr writes.
 VIEWER             = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
+
+# ---------------------------------------------------------------- equivalence
+# gatesyn writes the reference from the RTL, parameters and libraries of
+# synthesis, without the scan outputs, which the RTL ties to 0.
+# $(call reference,FILE) also writes FILE.boxes and FILE.findings.
+reference          = gatesyn ref --threads $(THREADS) --top $(DESIGN) -G LANES=$(LANES) \
+                     $(addprefix --lib ,$(SLOW_LIBS) $(MACRO_LIBS)) $(addprefix --remove-port ,$(SCAN_OUTPUTS)) \
+                     --findings $(1).findings -o $(1) $(RTL_FILES)
+
+# eqcheck refuses a path through a symbolic link and inputs in its working
+# folder, so it runs in the real folder with its inputs in inputs/ below.
+# Only exit 0 passes. A faulty netlist can end as 2 (no answer) once the
+# wall budget is spent, and that fails the target too.
+# $(call equivalence_job,FILE) fills the job template into FILE.
+# $(call equivalence,FOLDER) runs the job in FOLDER.
+# $(call equivalence_verdict,LOG) prints the verdict line of a run.
+EQUIVALENCE_JOB      = tools/equivalence.yaml
+EQUIVALENCE_VERSION := $(shell eqcheck --version 2>/dev/null | head -1)
+empty               :=
+space               := $(empty) $(empty)
+comma               := ,
+liberty_list         = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
+equivalence_job      = sed -e 's|@TOP@|$(DESIGN)|' -e 's|@LIBERTY_FILES@|$(liberty_list)|' \
+                       -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL)|' $(EQUIVALENCE_JOB) > $(1)
+equivalence          = (cd "$$(realpath $(1))" && eqcheck --config job.yaml)
+equivalence_verdict  = grep -o 'Verdict: .*' $(1)
