@@ -11,11 +11,15 @@ SHELL       := /bin/bash
 BUILD       ?= build/flow
 PYTHON      ?= python3
 
-.PHONY: all synth floorplan place equivalence picture check clean clean-synth clean-floorplan clean-place \
+.PHONY: ci all synth floorplan place equivalence picture check clean clean-synth clean-floorplan clean-place \
         clean-equivalence FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence picture check
+
+# every check that runs on a landing
+ci:
+	tests/run_ci.sh
 
 # ---------------------------------------------------------------- content stamps
 # A stage reruns only when the content of one of its inputs changes. Each

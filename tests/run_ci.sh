@@ -1,0 +1,53 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_ci.sh
+# Integration checks run on every landing
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+CONFIG=signoff/mantella_fmu.toml
+LOGS=build/ci
+mkdir -p "$LOGS"
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one check, its log in build/ci/NAME.log
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), see $LOGS/$name.log"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+
+# ---------------------------------------------------------------- model and cases
+step model        python3 -m pytest -q tests/test_model.py
+step cases        python3 tests/gen_cases.py --check
+
+# ---------------------------------------------------------------- function
+step function     signoff run "$CONFIG" --only lock,design,bench,mutants --out build/signoff/ci-function -j "$THREADS"
+
+# ---------------------------------------------------------------- flow through global placement
+step flow         make THREADS="$THREADS" synth floorplan place picture
+step equivalence  make THREADS="$THREADS" equivalence
+step floorplan    make THREADS="$THREADS" check
+step early        signoff run "$CONFIG" --early build/flow/place/3_place.def --out build/signoff/ci-early -j "$THREADS"
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "ci: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
