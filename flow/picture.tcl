@@ -10,6 +10,10 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEFS)] {
 read_def $::env(DEF)
 
 # ---------------------------------------------------------------- picture
-save_image -resolution 0.15 \
+set resolution 0.15
+if {[info exists ::env(RESOLUTION)]} {
+    set resolution $::env(RESOLUTION)
+}
+save_image -resolution $resolution \
     -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     $::env(IMAGE)

@@ -1,0 +1,52 @@
+# Mantella-FMU
+
+Mantella-FMU is the guided keypoint-descriptor matcher of the surround-camera
+localization processor, hardened as one flat ASAP7 macro (`mantella_fmu`) at
+1.0667 GHz with eight SRAM macros. The chip carries four instances, one per
+camera, abutted west to east on the landmark chain. Each frame the macro loads
+up to 512 keypoints, gates up to 256 landmarks by a Mahalanobis test over the
+grid cells under each gate, forms exact squared L2 distances on a 32-lane
+array, applies the ratio test and sends only mutual-nearest pairs.
+
+![Placed design](runs/images/r03_place.png)
+
+The design is **not signed off**. It has reached global placement on a trial
+outline; the clock tree, routing and the full sign-off run come next.
+
+## Targets
+
+The following table compares the specification's targets with the latest
+measured results. Each figure names the run that produced it (see
+[runs/runs.rst](runs/runs.rst)).
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock | 1.0667 GHz (937.5 ps) | placed WNS at SS -7.6 ps, ideal clocks | r03 |
+| Placed cells | about 48,000 | 32,883 at L = 32 (30,558 at L = 16) | r03, r02 |
+| Throughput | at most 66 lane-cycles a candidate | see the bench record | r04 |
+| Utilization | 53% on a 2:1 outline | 52.3% on the trial outline | r03 |
+| SLVT share | at most 32% of cells | 7.5% | r03 |
+| Clock insertion and skew | 350 ps and 80 ps at SS | not built yet | |
+| Static IR drop | 3% per rail | not run yet | |
+| Sign-off | SIGNOFF PASS | not run on a routed design | |
+
+## Use
+
+The project needs the installed sign-off command `signoff` and the tools
+listed in [tools/README.rst](tools/README.rst), which also says which tool
+runs each step. `make ci` is the test command: it runs the model tests, the
+testbench, the flow through global placement with the equivalence check, the
+early sign-off run and the floorplan check. `make all` runs the flow alone.
+
+| Folder | Contents |
+|---|---|
+| `doc/` | specification, interface, integration notes, design review |
+| `rtl/` | SystemVerilog of the macro |
+| `tb/` | testbench and simulation models of the macros and the clock gate |
+| `model/` | bit-exact reference model |
+| `tests/` | model tests, case generator and generated case files |
+| `constraints/` | SDC of the functional and scan shift modes |
+| `flow/` | floorplan, pin, power grid, placement and scan scripts |
+| `tools/` | tool commands, synthesis script and tool notes |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `runs/` | run table and run records |
