@@ -807,16 +807,32 @@ buses.
 * The second pair stands against the south edge, east of the centre.
 * ``fmu_fetch`` and ``fmu_dist_array`` sit at the centre, between the two
   pairs, with the bank read buses converging on the row register.
-* ``u_kp_pos`` and ``u_cell_index`` stand against the north edge east of the
-  centre, above the south pair, with ``fmu_gate`` beside them.
-* ``u_conflict`` and ``u_lm_result`` stand against the south edge west of the
-  centre, below the north pair, with ``fmu_tracker`` and ``fmu_final_pass``
-  beside them and near the result pins.
+* ``u_cell_index`` and ``u_kp_pos`` stand against the south edge west of the
+  south pin window, facing each other across an 18.5 um channel, with
+  ``fmu_gate`` between them and the centre.
+* ``u_conflict`` and ``u_lm_result`` stand against the north edge in the
+  north-east corner, facing each other, with ``fmu_tracker`` below them.
 
-Each pair leaves 139 - 84 = 55 um of core height beside it, which holds the
-42 um small macros. The chain pins sit at mid-height on both side edges, so
-each pair stands clear of its side edge by a strip that holds the chain's pin
-registers. The exact coordinates are set by the floorplan script.
+The positions set by the floorplan script on the trial outline of 276.48 by
+138.24 um are given in the following table. The pin edge is the side that the
+macro's pins face after its orientation.
+
+================  ================  ======  ==================  ========
+Instance          Macro             Orient  Lower left (um)     Pins face
+================  ================  ======  ==================  ========
+``u_desc_bank0``  fakeram7_256x256  MY      22.788, 53.136      east
+``u_desc_bank1``  fakeram7_256x256  R0      80.028, 53.136      west
+``u_desc_bank2``  fakeram7_256x256  MY      163.188, 1.104      east
+``u_desc_bank3``  fakeram7_256x256  R0      220.482, 1.104      west
+``u_cell_index``  fakeram7_256x34   MY      60.048, 1.104       east
+``u_kp_pos``      fakeram_256x64    R0      87.480, 1.104       west
+``u_conflict``    fakeram_256x64    MY      221.940, 95.136     east
+``u_lm_result``   fakeram_256x64    R0      258.660, 95.136     west
+================  ================  ======  ==================  ========
+
+A channel of 24 um separates the banks of each pair, and the two pairs leave
+a gap of 50 um at the centre for the array. Every macro has a halo of 2.16 um
+in which no row is cut.
 
 8.3 Logic and pins
 ------------------
