@@ -89,39 +89,6 @@ module fmu_gate (
     // Gate box
     // ========================================================================
 
-    // The offered landmark is registered as it comes, because the intake
-    // selects it from its slots in the same cycle.
-    logic        entry_valid;
-    logic [1:0]  entry_kind;
-    logic [1:0]  entry_slot;
-    logic [16:0] entry_u;
-    logic [16:0] entry_v;
-    logic [10:0] entry_hw_x;
-    logic [10:0] entry_hw_y;
-    logic        entry_take;
-
-    assign lm_ready = ~entry_valid | entry_take;
-    assign accept   = lm_valid & lm_ready;
-
-    always_ff @(posedge clk) begin
-        if (!rst_n) begin
-            entry_valid <= 1'b0;
-        end else if (lm_ready) begin
-            entry_valid <= lm_valid;
-        end
-    end
-
-    always_ff @(posedge clk) begin
-        if (accept) begin
-            entry_kind <= lm_frame_end ? ITEM_FRAME : ITEM_DATA;
-            entry_slot <= lm_slot;
-            entry_u    <= lm_u;
-            entry_v    <= lm_v;
-            entry_hw_x <= lm_hw_x;
-            entry_hw_y <= lm_hw_y;
-        end
-    end
-
     // box edges in pixels
     logic               edge_valid;
     logic [1:0]         edge_kind;
@@ -132,24 +99,25 @@ module fmu_gate (
     logic signed [17:0] row_high_sum;
     logic               edge_take;
 
-    assign entry_take = entry_valid & (~edge_valid | edge_take);
+    assign lm_ready = ~edge_valid | edge_take;
+    assign accept   = lm_valid & lm_ready;
 
     always_ff @(posedge clk) begin
         if (!rst_n) begin
             edge_valid <= 1'b0;
-        end else if (~edge_valid | edge_take) begin
-            edge_valid <= entry_valid;
+        end else if (lm_ready) begin
+            edge_valid <= lm_valid;
         end
     end
 
     always_ff @(posedge clk) begin
-        if (entry_take) begin
-            edge_kind       <= entry_kind;
-            edge_slot       <= entry_slot;
-            column_low_sum  <= $signed({entry_u[16], entry_u}) - $signed({7'd0, entry_hw_x});
-            column_high_sum <= $signed({entry_u[16], entry_u}) + $signed({7'd0, entry_hw_x});
-            row_low_sum     <= $signed({entry_v[16], entry_v}) - $signed({7'd0, entry_hw_y});
-            row_high_sum    <= $signed({entry_v[16], entry_v}) + $signed({7'd0, entry_hw_y});
+        if (accept) begin
+            edge_kind       <= lm_frame_end ? ITEM_FRAME : ITEM_DATA;
+            edge_slot       <= lm_slot;
+            column_low_sum  <= $signed({lm_u[16], lm_u}) - $signed({7'd0, lm_hw_x});
+            column_high_sum <= $signed({lm_u[16], lm_u}) + $signed({7'd0, lm_hw_x});
+            row_low_sum     <= $signed({lm_v[16], lm_v}) - $signed({7'd0, lm_hw_y});
+            row_high_sum    <= $signed({lm_v[16], lm_v}) + $signed({7'd0, lm_hw_y});
         end
     end
 
@@ -776,7 +744,7 @@ module fmu_gate (
     // Idle
     // ========================================================================
 
-    assign gate_idle = ~(entry_valid | edge_valid | box_valid | walker_valid
+    assign gate_idle = ~(edge_valid | box_valid | walker_valid
                         | index_read_valid | index_data_valid | (range_count != 3'd0)
                         | cursor_valid | read_valid | position_valid
                         | test_valid[1] | test_valid[2] | test_valid[3] | test_valid[4] | test_valid[5]
