@@ -5,6 +5,7 @@
 
 include flow/config.mk
 include tools/tools.mk
+include tools/sim.mk
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
