@@ -80,7 +80,8 @@ takes one candidate every 64/L cycles. L must divide both the 64-byte
 descriptor and the 32-byte bank row, so it is 16 or 32. The RTL default is
 32. After the first synthesis, L is set to the value whose placed cell count
 comes nearest 48,000, counting placed standard cells without tap, decap and
-fill cells.
+fill cells. The trial netlist placed 30,292 cells at L = 16 and 32,883 at
+L = 32 (run r01), so L is 32.
 
 2 Units
 =======

@@ -16,8 +16,9 @@ The full-size RTL at L = 32 (commit ``fca081b``) was taken through
 stitched into 16 chains after global placement. Timing is at SS with ideal
 clocks, placement parasitics, 5% derate and 28 ps of uncertainty.
 
-.. image:: images/r02_place.png
-   :width: 600
+The picture of this run was drawn too coarsely to show the cells and was not
+kept. The floorplan is the same as in :doc:`r03_gate_turnaround`, whose
+picture shows it.
 
 2 Floorplan
 ===========

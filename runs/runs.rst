@@ -18,6 +18,8 @@ Run    Purpose                      Stage reached    WNS (ps)  TNS (ps)  Hold   
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 r01    lane count, L = 16           global place     -3.6      -3.6      n/a     n/a       n/a    5286
 r02    trial netlist, L = 32        global place     -7.6      -9.3      n/a     n/a       n/a    5698
+r03    gate turnaround              global place     +2.5      0.0       n/a     n/a       n/a    5673
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
-The records are :doc:`r01_lane_count` and :doc:`r02_trial_placement`.
+The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement` and
+:doc:`r03_gate_turnaround`.

@@ -11,7 +11,7 @@ array, applies the ratio test and sends only mutual-nearest pairs.
 ![Placed design](runs/images/r03_place.png)
 
 The design is **not signed off**. It has reached global placement on a trial
-outline; the clock tree, routing and the full sign-off run come next.
+outline. The clock tree, routing and the full sign-off run come next.
 
 ## Targets
 
@@ -21,14 +21,19 @@ measured results. Each figure names the run that produced it (see
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps) | placed WNS at SS -7.6 ps, ideal clocks | r03 |
-| Placed cells | about 48,000 | 32,883 at L = 32 (30,558 at L = 16) | r03, r02 |
-| Throughput | at most 66 lane-cycles a candidate | see the bench record | r04 |
-| Utilization | 53% on a 2:1 outline | 52.3% on the trial outline | r03 |
-| SLVT share | at most 32% of cells | 7.5% | r03 |
-| Clock insertion and skew | 350 ps and 80 ps at SS | not built yet | |
+| Core clock | 1.0667 GHz (937.5 ps) at SS, 5% OCV, 28 ps uncertainty | placed WNS +2.5 ps, ideal clocks, not routed | r03 |
+| Placed cells | about 48,000 | 32,824 at L = 32 (30,292 at L = 16) | r03, r01 |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r03 |
+| Utilization | 53% on a 2:1 outline | 52.2% on the trial outline of 276.48 x 138.24 um | r03 |
+| SLVT share | at most 32% of cells | 7.4% | r03 |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched (placed DEF) | r03 |
+| Hold, clock insertion and skew | hold at SS and FF, 350 ps, 80 ps | not built yet | |
 | Static IR drop | 3% per rail | not run yet | |
+| Liberty models within 10 ps of STA | every port path | not built yet | |
 | Sign-off | SIGNOFF PASS | not run on a routed design | |
+
+Every figure above comes from commit `9df11d3` or later, as the run records
+say. The open items are listed in `signoff/pending` and `tb/pending`.
 
 ## Use
 
