@@ -567,6 +567,25 @@ def frames_frames(rng, instance):
     return frames
 
 
+def dense_frame(rng, cells):
+    cfg = Config(sx=6, sy=6, gate_thr=0, ratio=255)
+    keypoints, landmarks = [], []
+    for cell, count in cells:
+        row, column = divmod(cell, 16)
+        first = len(keypoints)
+        for _ in range(count):
+            keypoints.append(Keypoint(x=fixed(64 * column) + rng.randrange(fixed(64)),
+                                      y=fixed(64 * row) + rng.randrange(fixed(64)),
+                                      desc=random_descriptor(rng)))
+        # the last keypoint of the cell is lost to any count that comes out short
+        for target in sorted({first + count - 1, first + count // 2}):
+            landmarks.append(Landmark(u=fixed(64 * column + 32), v=fixed(64 * row + 32), hw_x=0, hw_y=0,
+                                      a=0, b=0, c=0, desc=list(keypoints[target].desc)))
+    frame = Frame(cfg, keypoints, landmarks)
+    assert frame.result.counters["kp_dropped"] == 0
+    return frame
+
+
 # ============================================================================
 # gate_corners: truncation, saturation, box edges, threshold
 # ============================================================================
@@ -620,6 +639,10 @@ def gate_corner_frames(rng):
 
     frames.append(threshold_frame(rng))
     frames.append(box_edge_frame(rng))
+
+    # dense cells, whose counts set every bit of a cell-index count
+    frames.append(dense_frame(rng, [(17, 31), (18, 480), (200, 1)]))
+    frames.append(dense_frame(rng, [(119, 512)]))
     return frames
 
 
