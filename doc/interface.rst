@@ -336,8 +336,9 @@ only. ``LOAD_DONE`` is cleared when Load is entered. Before the enable bit is
 set, ``PHASE`` reads 0 and nothing is accepted.
 
 ``irq`` is ``FRAME_DONE`` and ``IRQ_EN`` carried to ``hclk`` and registered
-there. It follows either bit within four ``hclk`` cycles, and it is low
-while the fabric side is in reset.
+there. It follows within five ``hclk`` cycles of the terminator's handshake
+or of the write that changes either bit, and it is low while the fabric side
+is in reset.
 
 6.3 Bus rules
 -------------
@@ -401,7 +402,9 @@ sends landmarks only after ``LOAD_DONE``.
 and its credits, the slots, the pipelines and the counters. The memories
 keep their contents, which the next Load rewrites. While the core is in
 reset, ``kp_ready``, ``res_valid``, ``chain_e_valid`` and ``chain_w_credit``
-are low, and AHB-Lite accesses receive ERROR. The fabric side is not reset.
+are low from the second ``clk`` edge after ``rst_n`` falls, and AHB-Lite
+accesses receive ERROR. The grant of ten credits starts within eight ``clk``
+cycles after ``rst_n`` rises. The fabric side is not reset.
 
 9.2 Fabric reset
 ----------------
