@@ -930,6 +930,16 @@ keeps the array the bottleneck with at least ten candidates per landmark on
 average and at least half of the gated keypoints passing, above the 37.5%
 derived in Section 2.1, and it includes empty and one-candidate landmarks.
 
+The testbench sees no candidate directly, so it measures the figure from the
+ports. Its match window W runs from the cycle in which the keypoint
+end-of-frame record is taken to the first cycle with ``res_valid`` high, and
+the candidate count C is read from ``CAND_COUNT``. A calibration frame with
+the same keypoints and the first 16 landmarks is run first, so the end of
+Load, the pipeline fill and the latency of the first record cancel, and the
+figure is L x (W1 - W0) / (C1 - C0) with L read from ``HWCFG``. The bound
+L x W1 / (C1 - 1), which keeps those latencies in, is printed beside it as
+``lane_cycles_per_candidate_bound``.
+
 The run ``test=typical`` sends a typical frame with the four destinations
 interleaved on the chain and reports ``typical_lane_cycles_per_candidate``
 without a goal. It shows the gate and chain limits. With four instances fed,
