@@ -37,7 +37,7 @@ step model        python3 -m pytest -q tests/test_model.py
 step cases        python3 tests/gen_cases.py --check
 
 # ---------------------------------------------------------------- function
-step function     signoff run "$CONFIG" --only lock,design,bench,mutants --out build/signoff/ci-function -j "$THREADS"
+step function     signoff run "$CONFIG" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$THREADS"
 
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture
