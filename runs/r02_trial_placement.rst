@@ -69,7 +69,17 @@ WNS stays inside the 47 ps (5% of the period) allowed for the trial netlist.
 The early sign-off run on the placed DEF passed lock, placement (taps), sdc,
 constrained and exceptions.
 
-4 Not checked
+4 Floorplan check on a bad input
+================================
+
+The floorplan check was run once on a copy of this run's placed DEF with
+``u_desc_bank2`` turned from MY to R90. It exited with status 1 and four
+failures: the orientation lies outside R0, R180, MX and MY, the bank comes
+closer than two halos to ``u_desc_bank3``, two macros' pin edges face no free
+channel, and 367 cells lie inside the keep-outs. The floorplan stage itself
+refuses such a macro as well.
+
+5 Not checked
 =============
 
 Hold, clock insertion and skew, routing, DRC, IR drop and the full sign-off
