@@ -160,3 +160,4 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(EQUIVALENCE_DIR)
 
 FORCE:
+include tools/checks.mk

@@ -1,0 +1,95 @@
+#!/usr/bin/env python3
+# ============================================================================
+# scan_chains.py
+# Scan chain lengths and polarities for the shift testbench
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
+STITCH   = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flops", re.M)
+
+
+def read_netlist(path):
+    loads = {}
+    with open(path) as netlist:
+        text = netlist.read()
+    for master, name, body in INSTANCE.findall(text):
+        pins = dict(PIN.findall(body))
+        if master.startswith("SDF"):
+            output = "QN" if "QN" in pins else "Q"
+            step = ("SI", output, 1, output == "QN")
+        elif re.match(r"(BUF|HB)", master):
+            step = ("A", "Y", 0, False)
+        elif re.match(r"(INV|CKINV)", master):
+            step = ("A", "Y", 0, True)
+        else:
+            continue
+        source, sink, flops, inverts = step
+        if source in pins and sink in pins:
+            loads.setdefault(pins[source], []).append((pins[sink], flops, inverts))
+    return loads
+
+
+# Depth-first from the scan input, since a flop's output also feeds buffers
+# of the function that lead nowhere in the chain.
+def trace(loads, chain):
+    start = f"scan_in[{chain}]"
+    end = f"scan_out[{chain}]"
+    stack = [(start, 0, False)]
+    seen = set()
+    while stack:
+        net, length, inverted = stack.pop()
+        if net == end:
+            return length, inverted
+        if net in seen:
+            continue
+        seen.add(net)
+        for sink, flops, inverts in loads.get(net, []):
+            stack.append((sink, length + flops, inverted ^ inverts))
+    return None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--stitch-log", required=True)
+    parser.add_argument("--chains", type=int, default=16)
+    parser.add_argument("--out", required=True)
+    arguments = parser.parse_args()
+
+    with open(arguments.stitch_log) as log:
+        stitched = {int(chain): int(length) for chain, _, length in STITCH.findall(log.read())}
+    loads = read_netlist(arguments.netlist)
+
+    # table rows
+    rows = []
+    failures = 0
+    for chain in range(arguments.chains):
+        if chain not in stitched:
+            print(f"chain {chain:2d}  missing from the stitch report")
+            failures += 1
+            continue
+        found = trace(loads, chain)
+        if found is None:
+            print(f"chain {chain:2d}  no path from scan_in to scan_out in the netlist")
+            failures += 1
+            continue
+        length, inverted = found
+        verdict = "" if length == stitched[chain] else f"  netlist has {length}"
+        failures += bool(verdict)
+        print(f"chain {chain:2d}  {stitched[chain]:4d} flops  {'inverted' if inverted else 'true':8s}{verdict}")
+        rows.append(f"{stitched[chain]:04x}{int(inverted):04x}")
+
+    if failures:
+        print(f"{failures} chains fail")
+        sys.exit(1)
+    with open(arguments.out, "w") as table:
+        table.write("\n".join(rows) + "\n")
+
+
+if __name__ == "__main__":
+    main()
