@@ -43,6 +43,9 @@ step function     signoff run "$CONFIG" --only lock,design,bench,mutants,coverag
 step flow         make THREADS="$THREADS" synth floorplan place picture
 step equivalence  make THREADS="$THREADS" equivalence
 step floorplan    make THREADS="$THREADS" check
+step xcheck       make THREADS="$THREADS" xcheck
+step scan_shift   make THREADS="$THREADS" scan-shift
+step twins        make THREADS="$THREADS" twins
 step early        signoff run "$CONFIG" --early build/flow/place/3_place.def --out build/signoff/ci-early -j "$THREADS"
 
 echo
