@@ -39,9 +39,13 @@ say. The open items are listed in `signoff/pending` and `tb/pending`.
 
 The project needs the installed sign-off command `signoff` and the tools
 listed in [tools/README.rst](tools/README.rst), which also says which tool
-runs each step. `make ci` is the test command: it runs the model tests, the
-testbench, the flow through global placement with the equivalence check, the
-early sign-off run and the floorplan check. `make all` runs the flow alone.
+runs each step. `make ci` is the test command. It runs the model tests, the
+check that the case files match their generator, the sign-off command's
+function checks (lock, design, bench, mutants and coverage), the flow through
+global placement with the equivalence check, the floorplan check, the
+four-state reset check, the scan shift check, the chain twin check on two
+abutted copies of the LEF, and the early sign-off run on the placed DEF.
+`make all` runs the flow alone, and `make bench` the testbench in Verilator.
 
 | Folder | Contents |
 |---|---|
