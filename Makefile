@@ -12,8 +12,8 @@ SHELL       := /bin/bash
 BUILD       ?= build/flow
 PYTHON      ?= python3
 
-.PHONY: ci all synth floorplan place equivalence picture check clean clean-synth clean-floorplan clean-place \
-        clean-equivalence FORCE
+.PHONY: ci all synth floorplan place cts route finish gds eco equivalence picture check clean clean-synth \
+        clean-floorplan clean-place clean-cts clean-route clean-finish clean-eco clean-equivalence FORCE
 .DELETE_ON_ERROR:
 
 all: place equivalence picture check
@@ -105,6 +105,136 @@ $(PLACE_DB): $(PLACE_STAMP)
 
 place: $(PLACE_DB)
 
+# ---------------------------------------------------------------- timing reports
+# $(call timing,DB,FOLDER,PARASITICS) reports setup, hold and the clock
+# arrivals of both modes at each corner into FOLDER/timing, one session each.
+define timing_run
+	$(call run,$(2)/timing/$(4)_$(5).log,env INPUT_DB=$(1) REPORT_DIR=$(2)/timing MODE=$(4) \
+	    MODE_SDC=constraints/$(4).sdc CORNER=$(5) PARASITICS=$(3) $(call layout,flow/timing.tcl))
+
+endef
+define timing
+	$(foreach mode,func shift,$(foreach corner,$(CTS_CORNERS),$(call timing_run,$(1),$(2),$(3),$(mode),$(corner))))
+	@cat $(2)/timing/*_summary.txt
+endef
+
+# ---------------------------------------------------------------- fast SRAM views
+# The timer takes each library name once, so the SRAMs' single view is read
+# at the fast corner from a copy under a library name of its own.
+VIEW_DIR        = $(BUILD)/views
+FAST_MACRO_LIBS = $(foreach macro,$(MACROS),$(VIEW_DIR)/$(macro)_fast.lib)
+export FAST_MACRO_LIBS
+
+$(VIEW_DIR)/%_fast.lib: $(LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	sed '1s/^library(\(.*\))/library(\1_fast)/' $< > $@
+
+# ---------------------------------------------------------------- clock tree
+CTS_DIR   = $(BUILD)/cts
+CTS_DB    = $(CTS_DIR)/4_cts.odb
+CTS_DEF   = $(CTS_DIR)/4_cts.def
+CTS_STAMP = $(CTS_DIR)/inputs.sha256
+CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
+CTS_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) \
+            $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(CTS_STAMP): $(PLACE_DB) FORCE
+	$(call stamp,$@,$(PLACE_DEF) $(CTS_FILES) $(SYNTH_SDC),$(CTS_VARS))
+
+$(CTS_DB): $(CTS_STAMP) $(FAST_MACRO_LIBS)
+	$(call run,$(CTS_DIR)/cts.log,env STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DB) CORNERS="$(CTS_CORNERS)" \
+	    $(call layout,flow/cts.tcl))
+	$(call timing,$@,$(CTS_DIR),placement)
+	$(PYTHON) flow/cell_report.py --def $(CTS_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	    --slvt-max $(SLVT_MAX_PCT) | tee $(CTS_DIR)/cell_report.txt
+
+cts: $(CTS_DB)
+
+# ---------------------------------------------------------------- routing
+ROUTE_DIR   = $(BUILD)/route
+ROUTE_DB    = $(ROUTE_DIR)/5_route.odb
+ROUTE_DEF   = $(ROUTE_DIR)/5_route.def
+ROUTE_STAMP = $(ROUTE_DIR)/inputs.sha256
+ROUTE_FILES = tools/stage.tcl flow/route.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
+ROUTE_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ANTENNA_DIODE) \
+              $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(ROUTE_STAMP): $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DEF) $(ROUTE_FILES) $(SYNTH_SDC),$(ROUTE_VARS))
+
+$(ROUTE_DB): $(ROUTE_STAMP) $(FAST_MACRO_LIBS)
+	$(call run,$(ROUTE_DIR)/route.log,env STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DB) CORNERS="$(CTS_CORNERS)" \
+	    $(call layout,flow/route.tcl))
+	$(call timing,$@,$(ROUTE_DIR),extracted)
+	$(PYTHON) flow/cell_report.py --def $(ROUTE_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	    --slvt-max $(SLVT_MAX_PCT) | tee $(ROUTE_DIR)/cell_report.txt
+	$(call run,$(ROUTE_DIR)/picture.log,env DEF=$(ROUTE_DEF) IMAGE=$(ROUTE_DIR)/5_route.png $(VIEWER) flow/picture.tcl)
+
+route: $(ROUTE_DB)
+
+# ---------------------------------------------------------------- finishing
+# Fill cells go in on the routed layout. The GDS takes the kit's cell
+# layouts, and the SRAMs stay the abstracts of their LEF, since the kit has
+# no layout of them.
+FINISH_DIR   = $(BUILD)/finish
+FINISH_DB    = $(FINISH_DIR)/6_final.odb
+FINISH_DEF   = $(FINISH_DIR)/6_final.def
+FINISH_GDS   = $(FINISH_DIR)/6_final.gds
+FINISH_STAMP = $(FINISH_DIR)/inputs.sha256
+FINISH_FILES = tools/stage.tcl flow/finish.tcl flow/views.tcl flow/gds_merge.py
+FINISH_VARS  = $(LAYOUT_VERSION) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(DONT_USE)
+
+$(FINISH_STAMP): $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DEF) $(FINISH_FILES),$(FINISH_VARS))
+
+$(FINISH_DB): $(FINISH_STAMP)
+	$(call run,$(FINISH_DIR)/finish.log,env STAGE_DIR=$(FINISH_DIR) INPUT_DB=$(ROUTE_DB) $(call layout,flow/finish.tcl))
+
+$(FINISH_GDS): $(FINISH_DB)
+	$(call run,$(FINISH_DIR)/gds.log,$(PYTHON_EXE) flow/gds_merge.py --def $(FINISH_DEF) --layers $(GDS_LAYERS) \
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN) --out $@)
+
+finish: $(FINISH_DB)
+gds: $(FINISH_GDS)
+
+# ---------------------------------------------------------------- ECO
+# The ECO is a script on the routed and filled database. Its result, with
+# its own GDS, is the database that the views are written from.
+ECO_DIR   = $(BUILD)/eco
+ECO_DB    = $(ECO_DIR)/7_eco.odb
+ECO_DEF   = $(ECO_DIR)/7_eco.def
+ECO_GDS   = $(ECO_DIR)/7_eco.gds
+ECO_STAMP = $(ECO_DIR)/inputs.sha256
+ECO_FILES = tools/stage.tcl flow/eco.tcl flow/views.tcl flow/timing.tcl flow/gds_merge.py constraints/shift.sdc
+ECO_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(DONT_USE) \
+            $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(ECO_STAMP): $(FINISH_DB) FORCE
+	$(call stamp,$@,$(FINISH_DEF) $(ECO_FILES) $(SYNTH_SDC),$(ECO_VARS))
+
+$(ECO_DB): $(ECO_STAMP) $(FAST_MACRO_LIBS)
+	$(call run,$(ECO_DIR)/eco.log,env STAGE_DIR=$(ECO_DIR) INPUT_DB=$(FINISH_DB) CORNERS="$(CTS_CORNERS)" \
+	    $(call layout,flow/eco.tcl))
+	$(call timing,$@,$(ECO_DIR),extracted)
+
+$(ECO_GDS): $(ECO_DB)
+	$(call run,$(ECO_DIR)/gds.log,$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DEF) --layers $(GDS_LAYERS) \
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN) --out $@)
+
+# ---------------------------------------------------------------- final layout
+# Sign-off and the hand-off views read the ECO's layout under the design's
+# name.
+FINAL_DIR = $(BUILD)/final
+FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
+FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+
+$(FINAL_GDS): $(ECO_GDS)
+	@mkdir -p $(FINAL_DIR)
+	cp $(ECO_DEF) $(FINAL_DEF)
+	cp $(ECO_GDS) $(FINAL_GDS)
+
+eco: $(FINAL_GDS)
+
 # ---------------------------------------------------------------- equivalence
 # The equivalence checker proves the placed netlist, scan chains stitched,
 # equal to the RTL with scan_en and test_mode held at 0. The scan outputs
@@ -154,10 +284,19 @@ clean-floorplan:
 	rm -rf $(FLOORPLAN_DIR)
 clean-place:
 	rm -rf $(PLACE_DIR)
+clean-cts:
+	rm -rf $(CTS_DIR)
+clean-route:
+	rm -rf $(ROUTE_DIR)
+clean-finish:
+	rm -rf $(FINISH_DIR)
+clean-eco:
+	rm -rf $(ECO_DIR) $(FINAL_DIR)
 clean-equivalence:
 	rm -rf $(EQUIVALENCE_DIR)
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(EQUIVALENCE_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/place $(VIEW_DIR) $(CTS_DIR) $(ROUTE_DIR) $(FINISH_DIR) \
+	    $(ECO_DIR) $(FINAL_DIR) $(EQUIVALENCE_DIR)
 
 FORCE:
 include tools/checks.mk

@@ -18,6 +18,7 @@ LEF_DIR      = $(PLATFORM_DIR)/lef
 CELL_GROUPS  = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS_nldm_211120.lib.gz \
                SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
 slow_libs    = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(1),$(CELL_GROUPS)))
+fast_libs    = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
 
 export MACROS      = fakeram7_256x256 fakeram_256x64 fakeram7_256x34
 export TECH_LEF    = $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -31,6 +32,8 @@ export RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
 # LVT and SLVT carry the logic. RVT is read for the boundary driver now and
 # for hold buffers after the clock tree.
 export SLOW_LIBS   = $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT)
+export FAST_LIBS   = $(call fast_libs,LVT) $(call fast_libs,SLVT) $(call fast_libs,RVT)
+export RCX_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------- synthesis
 export SYNTH_EFFORT   ?= medium
@@ -79,6 +82,33 @@ export PLACE_DENSITY     = 0.60
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export MAX_SUPPLY_LAYER  = M9
+
+# ---------------------------------------------------------------- clock tree
+# Corners timed together from the tree on. The skew limit is the tree
+# builder's, below the plan's 60 ps so that routing has room.
+export CTS_CORNERS       = slow fast
+export CTS_MAX_SKEW      = 40
+export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
+export CTS_TRUNK_BUFFER  = BUFx24_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export HOLD_MARGIN       = 5
+export SETUP_MARGIN      = 5
+
+# ---------------------------------------------------------------- routing
+# Global routing capacity kept back on each layer, M2 to M7.
+export ROUTE_ADJUSTMENTS = 0.40 0.30 0.20 0.15 0.10 0.10
+export ROUTE_ITERATIONS  = 64
+export ANTENNA_DIODE     =
+
+# ---------------------------------------------------------------- finishing
+# Decap cells carry metal that can break spacing to routed wires, so the
+# routed layout is filled with plain filler cells only. Each gap takes the
+# filler of its neighbours' threshold implant.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL \
+                    FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
+export CELL_GDS   = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
+export GDS_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
 # ---------------------------------------------------------------- scan
 export SCAN_CHAINS        = 16

@@ -6,8 +6,26 @@
 set_thread_count $::env(THREADS)
 
 # ---------------------------------------------------------------- libraries
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# The stages after placement time the slow and the fast corner together, so
+# that hold is repaired at both. The SRAMs' one view is read at each. A
+# report reads one corner alone (CORNER), as sign-off does.
+if {[info exists ::env(CORNER)]} {
+    set cell_libs [expr {$::env(CORNER) eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+    foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
+} elseif {[info exists ::env(CORNERS)]} {
+    define_corners {*}$::env(CORNERS)
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(FAST_MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # ---------------------------------------------------------------- wire values

@@ -10,8 +10,8 @@ Run Table
 Every run that decided something is listed in the following table, with its
 record. WNS and TNS are setup figures at SS (0.63 V, 100 C) with 5% derate and
 28 ps of uncertainty, from the flow's own timing report. Hold, overflow and
-DRC count are given from the clock tree and routing stages on, which no run
-has reached yet. Area is the placed standard-cell area without taps.
+DRC count are given from the clock tree and routing stages on, with hold as
+the worst of SS and FF. Area is the placed standard-cell area without taps.
 
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 Run    Purpose                      Stage reached    WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)
@@ -19,7 +19,8 @@ Run    Purpose                      Stage reached    WNS (ps)  TNS (ps)  Hold   
 r01    lane count, L = 16           global place     -3.6      -3.6      n/a     n/a       n/a    5286
 r02    trial netlist, L = 32        global place     -7.6      -9.3      n/a     n/a       n/a    5698
 r03    gate turnaround              global place     +2.5      0.0       n/a     n/a       n/a    5673
+r04    first route to GDS           GDS and ECO      +31.9     0.0       +1.7    0         0      6327
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
-The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement` and
-:doc:`r03_gate_turnaround`.
+The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
+:doc:`r03_gate_turnaround` and :doc:`r04_first_route`.

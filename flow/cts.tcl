@@ -1,0 +1,134 @@
+# ============================================================================
+# cts.tcl
+# Clock trees, SRAM clock pins and timing repair
+# ============================================================================
+
+set stage_dir $::env(STAGE_DIR)
+
+# ---------------------------------------------------------------- design
+read_db $::env(INPUT_DB)
+source flow/views.tcl
+read_sdc $::env(SYNTH_SDC)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------- SRAM clock pins
+# The tree builder would give the SRAMs a tree of their own, balanced apart
+# from the registers. Their clock pins come off before the tree is built and
+# are hung on the register tree after it.
+set block [ord::get_db_block]
+set sram_clocks {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set pin [$inst findITerm clk]
+    dict set sram_clocks $inst [list $pin [$pin getNet]]
+    $pin disconnect
+}
+
+# ---------------------------------------------------------------- clock trees
+# The core clock's trunk to the die centre is built first, and the tree
+# builder keeps it and builds the tree below it.
+source flow/clock_trunk.tcl
+clock_tree_synthesis -buf_list $::env(CTS_BUFFERS) -root_buf $::env(CTS_ROOT_BUFFER) \
+    -max_skew $::env(CTS_MAX_SKEW) -apply_ndr root_only -no_inverters
+
+# ---------------------------------------------------------------- SRAM clock buffers
+proc register_clock_pin {iterm} {
+    expr {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]}
+}
+
+# Leaf nets lie below the SRAM's old clock net behind buffers alone, so the
+# SRAM keeps the clock phase and gate that it had.
+proc leaf_nets {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set leaf 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+            if {[register_clock_pin $iterm]} {
+                set leaf 1
+            } elseif {[regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+                foreach out [[$iterm getInst] getITerms] {
+                    if {[[$out getMTerm] getIoType] eq "OUTPUT" && [$out getNet] ne "NULL"} {
+                        lappend pending [$out getNet]
+                    }
+                }
+            }
+        }
+        if {$leaf} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getIoType] eq "OUTPUT"} { return $iterm }
+    }
+    return NULL
+}
+
+# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
+# above a leaf whose driver is nearest, so that it sits at the depth of the
+# registers.
+set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+dict for {inst entry} $sram_clocks {
+    lassign $entry pin root
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set parent ""
+    set best_distance 1e30
+    foreach net [leaf_nets $root] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        set above [[$driver getInst] findITerm A]
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} continue
+        set above_driver [net_driver [$above getNet]]
+        if {$above_driver eq "NULL"} continue
+        lassign [$above_driver getAvgXY] found x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set parent [$above getNet]
+            set best_distance $distance
+        }
+    }
+    if {$parent eq ""} { error "no leaf net of [$root getName] for [$inst getName]" }
+
+    set name   [$inst getName]_clock
+    set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
+    set net    [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    $buffer setLocation [expr {$pin_x - 2000}] $pin_y
+    $buffer setPlacementStatus PLACED
+    puts [format "%-26s from %-30s %7.1f um from its driver" [$inst getName] [$parent getName] \
+        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+global_connect
+detailed_placement
+
+# ---------------------------------------------------------------- port budgets after the tree
+# The port delays count from the mean clock arrival, which is known only now,
+# so the constraints are read again with the tree marked as built.
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_latency -digits 1
+
+# ---------------------------------------------------------------- timing repair
+# test_mode and scan_en are constant here and still need their buffer
+# trees, which the clock gates' SE pins load most.
+repair_design -case_ports
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+detailed_placement
+check_placement -verbose
+global_connect
+
+# ---------------------------------------------------------------- results
+write_db  $stage_dir/4_cts.odb
+write_def $stage_dir/4_cts.def
