@@ -20,7 +20,12 @@ r01    lane count, L = 16           global place     -3.6      -3.6      n/a    
 r02    trial netlist, L = 32        global place     -7.6      -9.3      n/a     n/a       n/a    5698
 r03    gate turnaround              global place     +2.5      0.0       n/a     n/a       n/a    5673
 r04    first route to GDS           GDS and ECO      +31.9     0.0       +1.7    0         0      6327
+r05    first sign-off run           sign-off         +38.8     0.0       -1.05   0         116    6327
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
-:doc:`r03_gate_turnaround` and :doc:`r04_first_route`.
+:doc:`r03_gate_turnaround`, :doc:`r04_first_route` and
+:doc:`r05_first_signoff`. The row r05 gives the sign-off command's own
+figures for the functional mode and its DRC marker count. The file
+``signoff.csv`` holds the figures of that run, written by its ``--record``
+option.

@@ -10,8 +10,10 @@ array, applies the ratio test and sends only mutual-nearest pairs.
 
 ![Placed design](runs/images/r03_place.png)
 
-The design is **not signed off**. It has reached global placement on a trial
-outline. The clock tree, routing and the full sign-off run come next.
+The design is **not signed off**. It reaches GDS on a trial outline, and
+the first whole sign-off run (r05) ends in SIGNOFF OPEN only with the items
+of `signoff/pending` failing: SRAM pin spacing on M4, a 1 ps hold miss at FF,
+the reset recovery in scan shift mode and the slew of the test enable.
 
 ## Targets
 
@@ -21,19 +23,23 @@ measured results. Each figure names the run that produced it (see
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps) at SS, 5% OCV, 28 ps uncertainty | placed WNS +2.5 ps, ideal clocks, not routed | r03 |
-| Placed cells | about 48,000 | 32,824 at L = 32 (30,292 at L = 16) | r03, r01 |
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +38.8 ps routed, sign-off STA | r05 |
+| Hold | at SS and FF | +13.9 ps at SS, **-1.05 ps at FF** (2 endpoints) | r05 |
+| Scan shift mode | 100 MHz | **reset recovery -2.33 ns** (constraint form) | r05 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 228 to 282 ps, 53 ps, registers and SRAM pins | r04 |
+| Placed cells | about 48,000 | 40,074 routed at L = 32 (32,824 before the tree) | r04 |
 | Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r03 |
-| Utilization | 53% on a 2:1 outline | 52.2% on the trial outline of 276.48 x 138.24 um | r03 |
-| SLVT share | at most 32% of cells | 7.4% | r03 |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched (placed DEF) | r03 |
-| Hold, clock insertion and skew | hold at SS and FF, 350 ps, 80 ps | not built yet | |
-| Static IR drop | 3% per rail | not run yet | |
+| Utilization | 53% on a 2:1 outline | 53.9% on the trial outline of 276.48 x 138.24 um | r05 |
+| SLVT share | at most 32% of cells | 4.5% | r04 |
+| Static IR drop | 3% per rail | 1.18%, fed at the M9 pins, not at bumps (estimate) | r05 |
+| DRC and LVS | clean | **116 M4 spacing markers**, LVS passes | r05 |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched (placed LEF) | r03 |
 | Liberty models within 10 ps of STA | every port path | not built yet | |
-| Sign-off | SIGNOFF PASS | not run on a routed design | |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, then OPEN with the listed items | r05 |
 
 Every figure above comes from commit `9df11d3` or later, as the run records
-say. The open items are listed in `signoff/pending` and `tb/pending`.
+say. Figures at the SRAM pins rest on abstract models with a typical view
+only and are estimates. The open items are listed in `signoff/pending` and `tb/pending`.
 
 ## Use
 
