@@ -21,11 +21,12 @@ r02    trial netlist, L = 32        global place     -7.6      -9.3      n/a    
 r03    gate turnaround              global place     +2.5      0.0       n/a     n/a       n/a    5673
 r04    first route to GDS           GDS and ECO      +31.9     0.0       +1.7    0         0      6327
 r05    first sign-off run           sign-off         +38.8     0.0       -1.05   0         116    6327
+r06    hold margin 12 ps            sign-off timing  +32.1     0.0       -2.71   0         n/a    n/a
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
-:doc:`r03_gate_turnaround`, :doc:`r04_first_route` and
-:doc:`r05_first_signoff`. The row r05 gives the sign-off command's own
+:doc:`r03_gate_turnaround`, :doc:`r04_first_route`,
+:doc:`r05_first_signoff` and :doc:`r06_hold_margin`, which was reverted. The row r05 gives the sign-off command's own
 figures for the functional mode and its DRC marker count. The file
 ``signoff.csv`` holds the figures of that run, written by its ``--record``
 option.
