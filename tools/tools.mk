@@ -20,6 +20,11 @@ layout             = env STAGE_SCRIPT=$(1) laypnr -no_init -no_splash -threads $
                      -exit tools/stage.tcl
 LAYOUT_VERSION    := $(shell laypnr -version 2>/dev/null | head -1)
 
+# laypnr's hold repair also pads ends that already meet the margin, which
+# took 1,115 buffers on the routed layout where 37 ends missed. The ECO
+# passes these options to limit it to the ends that miss.
+export ECO_HOLD_OPTIONS = -hold_missed_only
+
 # ---------------------------------------------------------------- viewer
 # Pictures come from OpenROAD, which reads the DEF that laypnr writes.
 VIEWER             = env QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -threads $(THREADS) -exit
