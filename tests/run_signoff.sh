@@ -1,0 +1,81 @@
+#!/usr/bin/env bash
+# ============================================================================
+# run_signoff.sh
+# Full rebuild, sign-off run and the project's own checks
+# ============================================================================
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+THREADS="${THREADS:-8}"
+SIGNOFF_THREADS="${SIGNOFF_THREADS:-12}"
+CONFIG=signoff/mantella_fmu.toml
+FLOW=build/flow
+LOGS=build/signoff-steps
+mkdir -p "$LOGS"
+
+LEF_DIR="$FLOW_HOME/platforms/asap7/lef"
+LEFS="$LEF_DIR/asap7_tech_1x_201209.lef $LEF_DIR/asap7sc7p5t_28_L_1x_220121a.lef
+      $LEF_DIR/asap7sc7p5t_28_SL_1x_220121a.lef $LEF_DIR/asap7sc7p5t_28_R_1x_220121a.lef
+      $LEF_DIR/fakeram7_256x256.lef $LEF_DIR/fakeram_256x64.lef $LEF_DIR/fakeram7_256x34.lef"
+
+passed=0
+failed=0
+failures=()
+
+# step NAME COMMAND...: runs one step, its log in build/signoff-steps/NAME.log
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" > "$LOGS/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "pass  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), see $LOGS/$name.log"
+        tail -n 15 "$LOGS/$name.log" | sed 's/^/      /'
+    fi
+}
+
+
+# ---------------------------------------------------------------- layout to GDS and hand-off views
+step flow          make THREADS="$THREADS" eco equivalence picture
+step handoff       make THREADS="$THREADS" handoff
+
+# ---------------------------------------------------------------- floorplan and outline
+step floorplan     make THREADS="$THREADS" check
+step routed        python3 flow/check_floorplan.py --def $FLOW/final/mantella_fmu.def \
+                       --plan $FLOW/floorplan/floorplan.json --lefs $LEFS --stage routed
+step bumps         python3 flow/bump_sources.py --def $FLOW/final/mantella_fmu.def \
+                       --out signoff/mantella_fmu.bumps.toml --check
+
+# ---------------------------------------------------------------- clocks and threshold voltages
+step clocks        python3 flow/check_clocks.py --summary $FLOW/eco/timing/func_slow_summary.txt \
+                       --clock clk hclk --max-insertion 350 --max-skew 80
+step slvt          python3 flow/cell_report.py --def $FLOW/final/mantella_fmu.def --lefs $LEFS --slvt-max 32
+
+# ---------------------------------------------------------------- simulations of the routed netlist
+step xcheck        make THREADS="$THREADS" xcheck XCHECK_NETLIST=$FLOW/final/mantella_fmu.v CHECK_DIR=build/checks-routed
+step scan_shift    make THREADS="$THREADS" scan-shift SCAN_NETLIST=$FLOW/final/mantella_fmu.v CHECK_DIR=build/checks-routed
+
+# ---------------------------------------------------------------- abutment and models
+step twins         python3 flow/check_twins.py --lef $FLOW/handoff/mantella_fmu.lef --macro mantella_fmu
+step models        make THREADS="$THREADS" model-check
+step chain         make THREADS="$THREADS" chain-check
+
+# ---------------------------------------------------------------- sign-off
+# SIGNOFF OPEN exits 0, and only SIGNOFF PASS passes this step.
+full_signoff() {
+    signoff run "$CONFIG" --out build/signoff/mantella_fmu -j "$SIGNOFF_THREADS" || return 1
+    [ "$(python3 -c 'import json; print(json.load(open("build/signoff/mantella_fmu/report.json"))["verdict"])')" = PASS ]
+}
+step signoff       full_signoff
+grep -E '^SIGNOFF ' "$LOGS/signoff.log" | tail -n 1
+
+echo
+if [ "$failed" -ne 0 ]; then
+    echo "failed: ${failures[*]}"
+fi
+echo "signoff steps: $passed passed, $failed failed"
+[ "$failed" -eq 0 ]
