@@ -12,7 +12,7 @@ SHELL       := /bin/bash
 BUILD       ?= build/flow
 PYTHON      ?= python3
 
-.PHONY: ci all synth floorplan place cts route finish gds eco equivalence picture check clean clean-synth \
+.PHONY: ci all synth floorplan place cts route finish gds eco equivalence picture check handoff signoff clean clean-synth \
         clean-floorplan clean-place clean-cts clean-route clean-finish clean-eco clean-equivalence FORCE
 .DELETE_ON_ERROR:
 
@@ -75,7 +75,7 @@ FLOORPLAN_VARS  = $(LAYOUT_VERSION) $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_MARGIN) $(
                   $(PDN_M9) $(PDN_PIN_LAYER) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(FLOORPLAN_STAMP): $(SYNTH_NETLIST) FORCE
-	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_FILES) $(SYNTH_SDC),$(FLOORPLAN_VARS))
+	$(call stamp,$@,$(SYNTH_NETLIST) $(FLOORPLAN_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(FLOORPLAN_VARS))
 
 $(FLOORPLAN_DB): $(FLOORPLAN_STAMP)
 	$(PYTHON) flow/floorplan.py --netlist $(SYNTH_NETLIST) --out $(FLOORPLAN_DIR) | tee $(FLOORPLAN_DIR)/plan.txt
@@ -95,7 +95,7 @@ PLACE_VARS    = $(LAYOUT_VERSION) $(PLACE_DENSITY) $(SCAN_CHAINS) $(SCAN_MAX_LEN
                 $(SCAN_FABRIC_CLOCK) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(PLACE_STAMP): $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DEF) $(PLACE_FILES) $(SYNTH_SDC),$(PLACE_VARS))
+	$(call stamp,$@,$(FLOORPLAN_DEF) $(PLACE_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(PLACE_VARS))
 
 $(PLACE_DB): $(PLACE_STAMP)
 	$(call run,$(PLACE_DIR)/place.log,env STAGE_DIR=$(PLACE_DIR) INPUT_DB=$(FLOORPLAN_DB) \
@@ -136,10 +136,10 @@ CTS_DEF   = $(CTS_DIR)/4_cts.def
 CTS_STAMP = $(CTS_DIR)/inputs.sha256
 CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
 CTS_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) \
-            $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+            $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(CTS_STAMP): $(PLACE_DB) FORCE
-	$(call stamp,$@,$(PLACE_DEF) $(CTS_FILES) $(SYNTH_SDC),$(CTS_VARS))
+	$(call stamp,$@,$(PLACE_DEF) $(CTS_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(CTS_VARS))
 
 $(CTS_DB): $(CTS_STAMP) $(FAST_MACRO_LIBS)
 	$(call run,$(CTS_DIR)/cts.log,env STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DB) CORNERS="$(CTS_CORNERS)" \
@@ -157,10 +157,10 @@ ROUTE_DEF   = $(ROUTE_DIR)/5_route.def
 ROUTE_STAMP = $(ROUTE_DIR)/inputs.sha256
 ROUTE_FILES = tools/stage.tcl flow/route.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
 ROUTE_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ANTENNA_DIODE) \
-              $(SETUP_MARGIN) $(HOLD_MARGIN) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+              $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(ROUTE_STAMP): $(CTS_DB) FORCE
-	$(call stamp,$@,$(CTS_DEF) $(ROUTE_FILES) $(SYNTH_SDC),$(ROUTE_VARS))
+	$(call stamp,$@,$(CTS_DEF) $(ROUTE_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(ROUTE_VARS))
 
 $(ROUTE_DB): $(ROUTE_STAMP) $(FAST_MACRO_LIBS)
 	$(call run,$(ROUTE_DIR)/route.log,env STAGE_DIR=$(ROUTE_DIR) INPUT_DB=$(CTS_DB) CORNERS="$(CTS_CORNERS)" \
@@ -204,13 +204,14 @@ ECO_DIR   = $(BUILD)/eco
 ECO_DB    = $(ECO_DIR)/7_eco.odb
 ECO_DEF   = $(ECO_DIR)/7_eco.def
 ECO_GDS   = $(ECO_DIR)/7_eco.gds
+ECO_NETLIST = $(ECO_DIR)/7_eco.v
 ECO_STAMP = $(ECO_DIR)/inputs.sha256
 ECO_FILES = tools/stage.tcl flow/eco.tcl flow/views.tcl flow/timing.tcl flow/gds_merge.py constraints/shift.sdc
-ECO_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(DONT_USE) \
+ECO_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(HOLD_BUFFERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(DONT_USE) \
             $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(ECO_STAMP): $(FINISH_DB) FORCE
-	$(call stamp,$@,$(FINISH_DEF) $(ECO_FILES) $(SYNTH_SDC),$(ECO_VARS))
+	$(call stamp,$@,$(FINISH_DEF) $(ECO_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(ECO_VARS))
 
 $(ECO_DB): $(ECO_STAMP) $(FAST_MACRO_LIBS)
 	$(call run,$(ECO_DIR)/eco.log,env STAGE_DIR=$(ECO_DIR) INPUT_DB=$(FINISH_DB) CORNERS="$(CTS_CORNERS)" \
@@ -227,10 +228,12 @@ $(ECO_GDS): $(ECO_DB)
 FINAL_DIR = $(BUILD)/final
 FINAL_DEF = $(FINAL_DIR)/$(DESIGN).def
 FINAL_GDS = $(FINAL_DIR)/$(DESIGN).gds
+FINAL_NETLIST = $(FINAL_DIR)/$(DESIGN).v
 
 $(FINAL_GDS): $(ECO_GDS)
 	@mkdir -p $(FINAL_DIR)
 	cp $(ECO_DEF) $(FINAL_DEF)
+	cp $(ECO_NETLIST) $(FINAL_NETLIST)
 	cp $(ECO_GDS) $(FINAL_GDS)
 
 eco: $(FINAL_GDS)
@@ -274,6 +277,30 @@ picture: $(PLACE_DIR)/3_place.png
 
 $(PLACE_DIR)/3_place.png: $(PLACE_DB)
 	$(call run,$(PLACE_DIR)/picture.log,env DEF=$(PLACE_DEF) IMAGE=$@ $(VIEWER) flow/picture.tcl)
+
+# ---------------------------------------------------------------- hand-off views
+# The views come from the ECO's database, which sign-off reads as the final
+# layout. The timing views are built by flow/models.mk.
+HANDOFF_DIR = $(BUILD)/handoff
+HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN).lef
+
+$(HANDOFF_LEF): $(FINAL_GDS) flow/abstract.tcl
+	$(call run,$(HANDOFF_DIR)/abstract.log,env INPUT_DB=$(ECO_DB) LEF=$@ $(call layout,flow/abstract.tcl))
+
+handoff: $(HANDOFF_LEF) liberty flow/handoff_tables.py
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(LIBERTY_VIEWS) $(HANDOFF_DIR)/
+	cp $(ECO_DIR)/timing/func_slow.spef $(HANDOFF_DIR)/$(DESIGN).spef
+	cp $(ECO_DIR)/timing/func_slow.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
+	cp $(ECO_DIR)/timing/shift_slow.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
+	$(PYTHON) flow/handoff_tables.py --def $(FINAL_DEF) --limits signoff/$(DESIGN).limits.toml \
+	    --pin-order $(HANDOFF_DIR)/$(DESIGN)_pins.csv --sram-power $(HANDOFF_DIR)/$(DESIGN)_sram_power.csv
+	@ls -l $(HANDOFF_DIR)
+
+# ---------------------------------------------------------------- sign-off
+# Rebuilds the layout from the RTL, writes the hand-off views, runs the
+# project's own checks on the routed views and then the whole sign-off run.
+signoff:
+	THREADS=$(THREADS) tests/run_signoff.sh
 
 # ---------------------------------------------------------------- cleaning
 # Removing a stage's folder reruns that stage. The stages after it rerun

@@ -18,6 +18,11 @@ set_clock_uncertainty -hold  10 [get_clocks hclk]
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# Both resets are held released while the chains shift. Their synchronizers
+# are outside the chains, so no shift path starts or ends at a reset pin.
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports hresetn]
+
 # ---------------------------------------------------------------- boundary
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 

@@ -115,11 +115,13 @@ Section 7.1. Each instance has 16 scan chains, with ``scan_in[15:0]`` and
 6 Power
 =======
 
-The top's grid must reach each M9 power strap of every instance. The
-specification's IR-drop limit of 3% per rail runs from bump to cell and is
-shared between the levels because their drops add. The top may use 1.0% from
-the bumps to the macro's M9 pins, and the macro holds 2.0% from its pins to
-its cells (Mantella-FMU Design Specification, Section 10).
+The macro's IR analysis assumes the chip's bumps on a 40 um square array
+centred on each instance, with VDD and VSS bumps in a checkerboard, and a
+16 um pad at each bump that joins the nearest M9 strap of its net. The top
+must place its bumps over every instance at these positions or at a finer
+pitch. The specification's IR-drop limit of 3% per rail then runs from bump
+to cell within the macro (Mantella-FMU Design Specification, Section 10), and
+the bumps and the package come on top of it.
 
 The macro's power and IR figures assume 2.0 mW for each of the four
 ``fakeram7_256x256`` macros and 0.6 mW for each of the four smaller ones,

@@ -790,8 +790,24 @@ At 53% the core needs 20,521 / 0.53 = 38,719 um2, so H = (38,719 / 2)^0.5 =
 139.1 um and W = 278.3 um. Rounded to whole rows this is 515 rows of 0.27 um,
 a core of 278.1 by 139.05 um at 53.1%. The macros take 35% of the core and
 the standard cells 18%. The die keeps the 2:1 ratio, with the core inset by
-the same margin on all sides. At RTL freeze the same arithmetic is done with
-the measured cell area, and the outline is then fixed.
+the same margin on all sides.
+
+At RTL freeze the same arithmetic was done with the routed cell area of run
+r05, which is 6,494.5 um2 of standard cells and tap cells and 13,653.8 um2 of
+macros, 20,148.3 um2 in all. At 53% the core needs 38,016 um2. A 2:1 die with
+the core inset by 1.08 um on every side then gives the fixed outline of the
+following table, at 52.9% utilization with the cells of run r05.
+
+=============  ======================  =============
+Item           Width x height (um)     Area (um2)
+=============  ======================  =============
+Die            279.18 x 139.59         38,971
+Core           277.02 x 137.43         38,071
+=============  ======================  =============
+
+The core holds 509 rows of 0.27 um. The outline stays fixed from RTL freeze
+on, and the flow's floorplan check holds the placed and the routed design to
+it.
 
 8.2 Macro placement
 -------------------
@@ -814,21 +830,21 @@ buses.
 * ``u_conflict`` and ``u_lm_result`` stand against the north edge in the
   north-east corner, facing each other, with ``fmu_tracker`` below them.
 
-The positions set by the floorplan script on the trial outline of 276.48 by
-138.24 um are given in the following table. The pin edge is the side that the
-macro's pins face after its orientation.
+The positions set by the floorplan script on the fixed outline are given in
+the following table. The pin edge is the side that the macro's pins face
+after its orientation.
 
 ================  ================  ======  ==================  ========
 Instance          Macro             Orient  Lower left (um)     Pins face
 ================  ================  ======  ==================  ========
-``u_desc_bank0``  fakeram7_256x256  MY      22.788, 53.136      east
-``u_desc_bank1``  fakeram7_256x256  R0      80.028, 53.136      west
-``u_desc_bank2``  fakeram7_256x256  MY      163.188, 1.104      east
-``u_desc_bank3``  fakeram7_256x256  R0      220.482, 1.104      west
+``u_desc_bank0``  fakeram7_256x256  MY      24.138, 54.480      east
+``u_desc_bank1``  fakeram7_256x256  R0      81.378, 54.480      west
+``u_desc_bank2``  fakeram7_256x256  MY      164.538, 1.104      east
+``u_desc_bank3``  fakeram7_256x256  R0      221.832, 1.104      west
 ``u_cell_index``  fakeram7_256x34   MY      60.048, 1.104       east
 ``u_kp_pos``      fakeram_256x64    R0      87.480, 1.104       west
-``u_conflict``    fakeram_256x64    MY      221.940, 95.136     east
-``u_lm_result``   fakeram_256x64    R0      258.660, 95.136     west
+``u_conflict``    fakeram_256x64    MY      224.640, 96.480     east
+``u_lm_result``   fakeram_256x64    R0      261.360, 96.480     west
 ================  ================  ======  ==================  ========
 
 A channel of 24 um separates the banks of each pair, and the two pairs leave
@@ -882,22 +898,20 @@ The standard-cell rails run on M1 and M2. Straps on M5 to M7 carry the via
 stacks and form a grid over each macro, which reaches the macro's M4 supply
 pins. The main straps run on M8 and M9, and the block's power pins are on M9.
 
-The 3% limit covers the drop from bump to cell, and the block's drop adds to
-the top's. The plan shares it as given in the following table.
+The 3% limit covers the drop from bump to cell. The chip's bumps are assumed
+on a 40 um square array centred on each instance, with VDD and VSS bumps in a
+checkerboard, 14 of each over the macro. Each bump has a 16 um pad that joins
+the nearest M9 strap of its net, so the analysis feeds each supply at three
+points 8 um apart on that strap under each pad. The drop that it reports then
+runs from bump to cell and is held to the whole 3%. The top must place its
+bumps over each instance at these positions or at a finer pitch, and the
+drop in the bumps and the package is outside this figure.
 
-==========================================  ========  ==================
-Level                                       Share     At 0.7 V
-==========================================  ========  ==================
-Block, M9 power pins to cell                2.0%      14 mV
-Top, bump to the block's M9 power pins      1.0%      7 mV
-==========================================  ========  ==================
-
-The block's analysis feeds each supply at all of its M9 pins, which assumes
-that the chip's grid reaches each M9 strap of the macro. The block is held to
-its 2.0% share, and the top must keep its drop within 1.0%. The analysis
-takes 2.0 mW for each 256x256 macro and 0.6 mW for each smaller one, 10.4 mW
-for the eight, because the abstract models carry no power data. All IR
-figures of the block are therefore estimates.
+The feed points are generated from the routed layout, and the sign-off
+configuration includes them. The analysis takes 2.0 mW for each 256x256 macro
+and 0.6 mW for each smaller one, 10.4 mW for the eight, because the abstract
+models carry no power data. All IR figures of the block are therefore
+estimates.
 
 11 Test
 =======
@@ -953,3 +967,9 @@ L = 16.
 RTL freeze is declared when the trial netlist meets Section 7.4 and L has
 been set by the rule of Section 1.2. At freeze the outline is computed from
 the measured cell area as in Section 8.1 and is then fixed.
+
+The RTL is frozen at L = 32 with the files of commit 9df11d3, after the
+trial netlist met Section 7.4 in run r03 and the first routed sign-off run
+r05. The outline of Section 8.1 is fixed from that run's cell area. A later
+change of the RTL needs a reason from a report, a review or a failing test,
+and the run record that follows it names that reason.

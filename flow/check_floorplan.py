@@ -107,7 +107,7 @@ def overlaps(a, b):
 
 
 # ---------------------------------------------------------------- outline and utilization
-def check_outline(layout, plan, masters, results):
+def check_outline(layout, plan, masters, results, stage):
     die = layout["die"]
     width, height = die[2] - die[0], die[3] - die[1]
     results.check(abs(width / height - 2.0) < 0.01 and [round(v, 3) for v in die] == [round(v, 3) for v in plan["die"]],
@@ -128,12 +128,17 @@ def check_outline(layout, plan, masters, results):
     implied = ((cell_area + macro_area) / (target / 100.0) / 2.0) ** 0.5
     text = (f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}); "
             f"target {target}% gives a core of {2 * implied:.1f} x {implied:.1f} um")
+    # The clock tree and repair add about a tenth to the cell area (run r05),
+    # so a placed design stands up to 3 points below the target, and the
+    # routed one is held to it.
     if utilization > target + 1.5:
         results.check(False, "utilization", text)
-    elif plan["outline_frozen"]:
-        results.check(abs(utilization - target) <= 1.5, "utilization", text)
-    else:
+    elif not plan["outline_frozen"]:
         results.line("OPEN", "utilization", text + "; the outline is a trial until RTL freeze")
+    elif stage == "routed":
+        results.check(abs(utilization - target) <= 1.0, "utilization", text + "; routed, within 1 point")
+    else:
+        results.check(utilization >= target - 3.0, "utilization", text + "; placed, at most 3 points below")
 
 
 # ---------------------------------------------------------------- macros
@@ -322,7 +327,7 @@ class Netlist:
         return self.clock_port(self.pins_of[inst].get("CLK"))
 
     def scan_loads(self, net):
-        """SI pins and output ports reached from a net through buffers."""
+        """SI pins and output ports reached from a net through buffers and inverters."""
         found = []
         queue = [net]
         seen = set()
@@ -333,11 +338,11 @@ class Netlist:
             seen.add(current)
             for inst, pin in self.connections.get(current, []):
                 if inst == "PIN":
-                    if self.ports[pin]["direction"] == "OUTPUT":
+                    if self.ports[pin]["direction"] == "OUTPUT" and pin.startswith("scan_out"):
                         found.append(("PIN", pin))
                 elif pin == "SI":
                     found.append((inst, pin))
-                elif pin == "A" and BUFFERS.match(self.master(inst)):
+                elif pin == "A" and (BUFFERS.match(self.master(inst)) or INVERTERS.match(self.master(inst))):
                     output = self.pins_of[inst].get("Y")
                     if output:
                         queue.append(output)
@@ -455,6 +460,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--stage", choices=["placed", "routed"], default="placed")
     args = parser.parse_args()
 
     with open(args.plan) as source:
@@ -467,7 +473,7 @@ def main():
         return 1
 
     results = Results()
-    check_outline(layout, plan, masters, results)
+    check_outline(layout, plan, masters, results, args.stage)
     check_macros(layout, plan, masters, results)
     check_pins(layout, plan, results)
     check_scan(layout, plan, masters, results)

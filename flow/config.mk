@@ -19,6 +19,7 @@ CELL_GROUPS  = AO_%_SS_nldm_211120.lib.gz INVBUF_%_SS_nldm_220122.lib.gz OA_%_SS
                SEQ_%_SS_nldm_220123.lib SIMPLE_%_SS_nldm_211120.lib.gz
 slow_libs    = $(addprefix $(LIB_DIR)/asap7sc7p5t_,$(subst %,$(1),$(CELL_GROUPS)))
 fast_libs    = $(subst _SS_,_FF_,$(call slow_libs,$(1)))
+typical_libs = $(subst _SS_,_TT_,$(call slow_libs,$(1)))
 
 export MACROS      = fakeram7_256x256 fakeram_256x64 fakeram7_256x34
 export TECH_LEF    = $(LEF_DIR)/asap7_tech_1x_201209.lef
@@ -33,23 +34,25 @@ export RC_TCL      = $(PLATFORM_DIR)/setRC.tcl
 # for hold buffers after the clock tree.
 export SLOW_LIBS   = $(call slow_libs,LVT) $(call slow_libs,SLVT) $(call slow_libs,RVT)
 export FAST_LIBS   = $(call fast_libs,LVT) $(call fast_libs,SLVT) $(call fast_libs,RVT)
+export TYPICAL_LIBS = $(call typical_libs,LVT) $(call typical_libs,SLVT) $(call typical_libs,RVT)
 export RCX_RULES   = $(PLATFORM_DIR)/rcx_patterns.rules
 
 # ---------------------------------------------------------------- synthesis
 export SYNTH_EFFORT   ?= medium
 export SYNTH_SDC       = constraints/func.sdc
+export LAYOUT_SDC      = constraints/layout.sdc
 export DONT_USE        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* *_ASAP7_75t_R
 export SYNTH_DONT_USE  = $(DONT_USE) SDF* ICG*
 export SLVT_MAX_PCT    = 32
 
 # ---------------------------------------------------------------- floorplan
-# The outline is a trial until RTL freeze, when it is set from the measured
-# cell area at the target utilization with macros counted.
-export DIE_WIDTH          = 276.48
-export DIE_HEIGHT         = 138.24
+# The outline is fixed at RTL freeze from the routed cell area of run r05
+# at the target utilization with macros counted (specification, Section 8.1).
+export DIE_WIDTH          = 279.18
+export DIE_HEIGHT         = 139.59
 export CORE_MARGIN        = 1.08
 export UTILIZATION_TARGET = 53
-export OUTLINE_FROZEN     = 0
+export OUTLINE_FROZEN     = 1
 
 export BANK_CHANNEL     = 24.0
 export CENTRE_GAP       = 50.0
@@ -65,8 +68,8 @@ export WINDOW_PIN_LAYERS  = M5 M7
 export CHAIN_PIN_PITCH    = 0.384
 export WINDOW_PIN_PITCH   = 0.288
 export PIN_LENGTH         = 0.120
-export SOUTH_WINDOW_X     = 134.0
-export NORTH_WINDOW_X     = 138.24
+export SOUTH_WINDOW_X     = 135.35
+export NORTH_WINDOW_X     = 139.59
 
 # ---------------------------------------------------------------- power grid
 # Each strap set is width, spacing between VSS and VDD, pitch and offset, in um.
@@ -93,6 +96,7 @@ export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_BUFFER  = BUFx24_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN       = 5
+export HOLD_BUFFERS      = */BUFx2_ASAP7_75t_R */BUFx3_ASAP7_75t_R */BUFx4_ASAP7_75t_R
 export SETUP_MARGIN      = 5
 
 # ---------------------------------------------------------------- routing
@@ -109,6 +113,11 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
                     FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R
 export CELL_GDS   = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 export GDS_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+# ---------------------------------------------------------------- ECO
+# The flow timed FF hold 2 ps better than sign-off did in run r05, so the
+# ECO pads every end below this margin, in ps.
+export ECO_HOLD_MARGIN = 5
 
 # ---------------------------------------------------------------- scan
 export SCAN_CHAINS        = 16

@@ -8,7 +8,7 @@ set stage_dir $::env(STAGE_DIR)
 # ---------------------------------------------------------------- design
 read_db $::env(INPUT_DB)
 source flow/views.tcl
-read_sdc $::env(SYNTH_SDC)
+read_sdc $::env(LAYOUT_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 estimate_parasitics -placement
 
@@ -114,17 +114,17 @@ detailed_placement
 # The port delays count from the mean clock arrival, which is known only now,
 # so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
-read_sdc $::env(SYNTH_SDC)
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_latency -digits 1
 
 # ---------------------------------------------------------------- timing repair
-# test_mode and scan_en are constant here and still need their buffer
-# trees, which the clock gates' SE pins load most.
-repair_design -case_ports
+repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
 global_connect

@@ -9,7 +9,7 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 source flow/views.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SYNTH_SDC)
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -42,7 +42,13 @@ foreach net [$block getNets] {
 # ---------------------------------------------------------------- hold repair
 remove_fillers
 global_route -start_incremental
-repair_timing -hold -hold_margin 0 -hold_missed_only
+unset_dont_use $hold_buffers
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
+set_dont_use $hold_buffers
+
+# A hold buffer can drive a long wire of the net that it splits, so the
+# slew limits are repaired on the new nets before they are placed.
+repair_design
 
 set changed 0
 foreach inst [$block getInsts] {
@@ -86,3 +92,14 @@ if {$rerouted > 0} {
 # ---------------------------------------------------------------- results
 write_db  $stage_dir/7_eco.odb
 write_def $stage_dir/7_eco.def
+
+# The netlist leaves out taps and fill, which carry no logic.
+set physical_only {}
+foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+        if {[regexp {^(CORE_WELLTAP|CORE_SPACER|ENDCAP)} [$master getType]]} {
+            lappend physical_only [$master getName]
+        }
+    }
+}
+write_verilog -remove_cells $physical_only $stage_dir/7_eco.v

@@ -14,7 +14,7 @@ source flow/views.tcl
 
 read_verilog $::env(NETLIST)
 link_design $::env(DESIGN)
-read_sdc $::env(SYNTH_SDC)
+read_sdc $::env(LAYOUT_SDC)
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]

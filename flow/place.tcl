@@ -8,7 +8,7 @@ set stage_dir $::env(STAGE_DIR)
 # ---------------------------------------------------------------- design
 read_db $::env(INPUT_DB)
 source flow/views.tcl
-read_sdc $::env(SYNTH_SDC)
+read_sdc $::env(LAYOUT_SDC)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ---------------------------------------------------------------- global placement
@@ -22,9 +22,7 @@ source flow/scan_stitch.tcl
 buffer_ports
 estimate_parasitics -placement
 
-# scan_en is constant under the functional constraints, and it still needs
-# its buffer tree for shift.
-repair_design -case_ports
+repair_design
 global_connect
 detailed_placement
 check_placement -verbose

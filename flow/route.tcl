@@ -9,7 +9,7 @@ set stage_dir $::env(STAGE_DIR)
 read_db $::env(INPUT_DB)
 source flow/views.tcl
 set ::clock_tree_built 1
-read_sdc $::env(SYNTH_SDC)
+read_sdc $::env(LAYOUT_SDC)
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -29,7 +29,9 @@ foreach corner $::env(CORNERS) {
 # ---------------------------------------------------------------- repair on global routes
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
 global_connect

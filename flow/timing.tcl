@@ -30,6 +30,7 @@ switch -- $::env(PARASITICS) {
 
 read_sdc $::env(MODE_SDC)
 set_propagated_clock [all_clocks]
+write_sdc -digits 4 $report_dir/$name.sdc
 
 # ---------------------------------------------------------------- paths
 report_checks -path_delay max -group_path_count 5 -digits 1 -format full_clock_expanded > $report_dir/${name}_setup.rpt

@@ -8,9 +8,13 @@ set_thread_count $::env(THREADS)
 # ---------------------------------------------------------------- libraries
 # The stages after placement time the slow and the fast corner together, so
 # that hold is repaired at both. The SRAMs' one view is read at each. A
-# report reads one corner alone (CORNER), as sign-off does.
+# report or a timing model reads one corner alone (CORNER), as sign-off does.
 if {[info exists ::env(CORNER)]} {
-    set cell_libs [expr {$::env(CORNER) eq "fast" ? $::env(FAST_LIBS) : $::env(SLOW_LIBS)}]
+    switch -- $::env(CORNER) {
+        fast    { set cell_libs $::env(FAST_LIBS) }
+        typical { set cell_libs $::env(TYPICAL_LIBS) }
+        default { set cell_libs $::env(SLOW_LIBS) }
+    }
     foreach lib [concat $cell_libs $::env(MACRO_LIBS)] {
         read_liberty $lib
     }
@@ -42,3 +46,7 @@ set_wire_rc -clock -layer M5
 
 # ---------------------------------------------------------------- cell choices
 set_dont_use $::env(DONT_USE)
+
+# Hold repair takes the RVT buffers, which give the most delay for their
+# area, and the stages free them around that repair alone.
+set hold_buffers [get_lib_cells $::env(HOLD_BUFFERS)]

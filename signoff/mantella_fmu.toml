@@ -3,7 +3,7 @@
 # Sign-off configuration of the flat macro
 # ============================================================================
 
-include = "signoff/mantella_fmu.limits.toml"
+include = ["signoff/mantella_fmu.limits.toml", "signoff/mantella_fmu.bumps.toml"]
 design  = "design.json"
 patience = 3
 
