@@ -11,7 +11,8 @@ Every run that decided something is listed in the following table, with its
 record. WNS and TNS are setup figures at SS (0.63 V, 100 C) with 5% derate and
 28 ps of uncertainty, from the flow's own timing report. Hold, overflow and
 DRC count are given from the clock tree and routing stages on, with hold as
-the worst of SS and FF. Area is the placed standard-cell area without taps.
+the worst of SS and FF. Area is the standard-cell area without taps, placed
+in r01 to r03 and routed from r04 on.
 
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 Run    Purpose                      Stage reached    WNS (ps)  TNS (ps)  Hold    Overflow  DRC    Area (um2)
@@ -22,11 +23,14 @@ r03    gate turnaround              global place     +2.5      0.0       n/a    
 r04    first route to GDS           GDS and ECO      +31.9     0.0       +1.7    0         0      6327
 r05    first sign-off run           sign-off         +38.8     0.0       -1.05   0         116    6327
 r06    hold margin 12 ps            sign-off timing  +32.1     0.0       -2.71   0         n/a    n/a
+r07    frozen outline               sign-off         +36.9     0.0       +2.46   1         128    6370
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
 :doc:`r03_gate_turnaround`, :doc:`r04_first_route`,
-:doc:`r05_first_signoff` and :doc:`r06_hold_margin`, which was reverted. The row r05 gives the sign-off command's own
-figures for the functional mode and its DRC marker count. The file
-``signoff.csv`` holds the figures of that run, written by its ``--record``
-option.
+:doc:`r05_first_signoff`, :doc:`r06_hold_margin`, which was reverted, and
+:doc:`r07_frozen_outline`. The rows r05 and r07 give the sign-off command's
+own figures for the functional mode and its DRC marker count, and r07's
+overflow is that of global routing, which detailed routing resolved. The file
+``signoff.csv`` holds the figures of the latest whole sign-off run, written
+by its ``--record`` option.

@@ -8,12 +8,14 @@ up to 512 keypoints, gates up to 256 landmarks by a Mahalanobis test over the
 grid cells under each gate, forms exact squared L2 distances on a 32-lane
 array, applies the ratio test and sends only mutual-nearest pairs.
 
-![Placed design](runs/images/r03_place.png)
+![Routed design](runs/images/r07_final.png)
 
-The design is **not signed off**. It reaches GDS on a trial outline, and
-the first whole sign-off run (r05) ends in SIGNOFF OPEN only with the items
-of `signoff/pending` failing: SRAM pin spacing on M4, a 1 ps hold miss at FF,
-the reset recovery in scan shift mode and the slew of the test enable.
+The design is **not signed off**. The RTL is frozen and the outline fixed at
+279.18 x 139.59 um. The latest whole sign-off run (r07) ends in SIGNOFF OPEN
+with one open check, drc, whose 128 M4 spacing markers all lie inside the
+kit's SRAM abstracts, between a signal pin and the same macro's supply rail.
+That item is listed in `signoff/pending` as a fault of the check, with the
+project's own script `flow/check_abstract_markers.py` standing in for it.
 
 ## Targets
 
@@ -23,23 +25,23 @@ measured results. Each figure names the run that produced it (see
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +38.8 ps routed, sign-off STA | r05 |
-| Hold | at SS and FF | +13.9 ps at SS, **-1.05 ps at FF** (2 endpoints) | r05 |
-| Scan shift mode | 100 MHz | **reset recovery -2.33 ns** (constraint form) | r05 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 228 to 282 ps, 53 ps, registers and SRAM pins | r04 |
-| Placed cells | about 48,000 | 40,074 routed at L = 32 (32,824 before the tree) | r04 |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r03 |
-| Utilization | 53% on a 2:1 outline | 53.9% on the trial outline of 276.48 x 138.24 um | r05 |
-| SLVT share | at most 32% of cells | 4.5% | r04 |
-| Static IR drop | 3% per rail | 1.18%, fed at the M9 pins, not at bumps (estimate) | r05 |
-| DRC and LVS | clean | **116 M4 spacing markers**, LVS passes | r05 |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched (placed LEF) | r03 |
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +36.9 ps routed, sign-off STA | r07 |
+| Hold | at SS and FF | +21.6 ps at SS, +2.46 ps at FF | r07 |
+| Scan shift mode | 100 MHz | setup +320 ps, hold as functional | r07 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 229 to 278 ps, 49 ps, registers and SRAM pins | r07 |
+| Placed cells | about 48,000 | **40,441** routed at L = 32 (33,126 before the tree) | r07 |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r07 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um, 53.0% routed | r07 |
+| SLVT share | at most 32% of cells | 5.4% | r07 |
+| Static IR drop | 3% per rail, bump to cell | 2.36%, fed at a 40 um bump array (estimate) | r07 |
+| DRC and LVS | clean | **128 M4 spacing markers inside the SRAM abstracts**, LVS passes | r07 |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r07 |
 | Liberty models within 10 ps of STA | every port path | not built yet | |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL, then OPEN with the listed items | r05 |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, drc open | r07 |
 
-Every figure above comes from commit `9df11d3` or later, as the run records
-say. Figures at the SRAM pins rest on abstract models with a typical view
-only and are estimates. The open items are listed in `signoff/pending` and `tb/pending`.
+The figures of r07 come from commit `bbc288d`, as its record says. Figures at
+the SRAM pins rest on abstract models with a typical view only and are
+estimates. The open items are listed in `signoff/pending`.
 
 ## Use
 
@@ -52,6 +54,10 @@ global placement with the equivalence check, the floorplan check, the
 four-state reset check, the scan shift check, the chain twin check on two
 abutted copies of the LEF, and the early sign-off run on the placed DEF.
 `make all` runs the flow alone, and `make bench` the testbench in Verilator.
+`make signoff` rebuilds the layout from the RTL to GDS with the ECO, writes
+the hand-off views (`make handoff`), runs the project's own checks on the
+routed views and then the whole sign-off run, which passes only on SIGNOFF
+PASS. It runs outside CI and takes about 20 minutes.
 
 | Folder | Contents |
 |---|---|
