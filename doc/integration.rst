@@ -102,9 +102,29 @@ SS and FF.
 ===================
 
 Each instance takes ``clk`` at the centre of its north edge, and the top
-balances the four roots. The insertion of ``clk`` and ``hclk`` at SS, TT and
-FF is measured on the routed macro and stated with the hand-off views. The
-macro plans at most 300 ps of insertion and 60 ps of skew at SS (Mantella-FMU
+balances the four roots. The insertion of ``clk`` and ``hclk`` measured on
+the routed macro of run r07 over every register and SRAM clock pin is given
+in the following table. The Liberty models carry the same insertion in their
+arcs.
+
+=======  ========================  ====================
+Corner   ``clk`` insertion (ps)    ``hclk`` insertion (ps)
+=======  ========================  ====================
+SS       228.9 to 277.8            64.3 to 65.5
+TT       171.3 to 208.5            47.2 to 48.3
+FF       138.2 to 168.7            37.8 to 39.0
+=======  ========================  ====================
+
+The models are written from the functional mode with no port delays and no
+driving cell, so each arc is the macro's own, and the top adds its
+neighbours' delays. Their check arcs carry the macro's derates, and a top
+that reads them should derate only their delay arcs by 5%. A top clock taken
+as ideal would remove each model's own insertion from the paths, so the top
+must propagate its clock to the models' clock pins. Timed so in a
+two-instance top, the chain paths between neighbours had a setup slack of
+351 ps at SS and a hold slack of 144 ps at SS and 68 ps at FF in run r07.
+Every port path of the models lies within 0.5 ps of the routed macro's own
+timing at each corner. The macro plans at most 300 ps of insertion and 60 ps of skew at SS (Mantella-FMU
 Design Specification, Section 9). The chain paths between neighbours depend
 on both figures, because the two instances share only the top's tree.
 

@@ -114,6 +114,20 @@ marker list with one marker moved into the core.
 =============
 
 The DRC deck ran on a sample of the die's windows, as it does on every run.
-The Liberty models and the chain timing between two abutted instances were
-not part of this run. The SRAM timing and power rest on abstract models with
+The Liberty models and the chain timing between two abutted instances are not
+part of the sign-off run. They were built on the same database afterwards
+with ``make liberty model-check chain-check``:
+
+.. code-block:: text
+
+   ss  ports 714  compared 672  without path 42  paths 2686  worst difference -0.49 ps  PASS
+   tt  ports 714  compared 672  without path 42  paths 2686  worst difference +0.40 ps  PASS
+   ff  ports 714  compared 672  without path 42  paths 2686  worst difference +0.42 ps  PASS
+   ss  chain  setup WNS   351.31 ps  hold WNS   143.85 ps  PASS
+   ff  chain  hold WNS    67.80 ps  PASS
+
+The 42 ports without a path are ``scan_en`` and ``test_mode`` under case
+analysis, the 17 unread inputs and the 23 constant result bits. The model
+check was seen to fail on a model with one setup table shifted by 20 ps. The
+models cover the functional mode only. The SRAM timing and power rest on abstract models with
 a typical view only, so every figure at their pins is an estimate.

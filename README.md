@@ -36,7 +36,8 @@ measured results. Each figure names the run that produced it (see
 | Static IR drop | 3% per rail, bump to cell | 2.36%, fed at a 40 um bump array (estimate) | r07 |
 | DRC and LVS | clean | **128 M4 spacing markers inside the SRAM abstracts**, LVS passes | r07 |
 | Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r07 |
-| Liberty models within 10 ps of STA | every port path | not built yet | |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.5 ps (672 ports) | r07 |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +351 ps, hold +144 / +68 ps | r07 |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN, drc open | r07 |
 
 The figures of r07 come from commit `bbc288d`, as its record says. Figures at
