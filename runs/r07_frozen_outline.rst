@@ -110,7 +110,22 @@ shapes of the same black box against each other, so the item stays open
 with a reason starting with ``tool:``. The script was seen to fail on a
 marker list with one marker moved into the core.
 
-5 Not checked
+5 Rebuild from a clean checkout
+===============================
+
+``make signoff`` on a clean checkout of commit ``4966037`` rebuilt the
+layout to GDS and gave the same figures as the run above, with ``record``
+passing on all 20 figures. Its steps ended as follows, and the sign-off step
+fails because only SIGNOFF PASS passes it:
+
+.. code-block:: text
+
+   pass  flow, handoff, floorplan, routed, bumps, clocks, slvt, xcheck,
+         scan_shift, twins, models, chain
+   SIGNOFF OPEN mantella_fmu (not signed off): 27 passed; open: drc
+   signoff steps: 12 passed, 1 failed
+
+6 Not checked
 =============
 
 The DRC deck ran on a sample of the die's windows, as it does on every run.
