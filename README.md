@@ -58,7 +58,7 @@ abutted copies of the LEF, and the early sign-off run on the placed DEF.
 `make signoff` rebuilds the layout from the RTL to GDS with the ECO, writes
 the hand-off views (`make handoff`), runs the project's own checks on the
 routed views and then the whole sign-off run, which passes only on SIGNOFF
-PASS. It runs outside CI and takes about 20 minutes.
+PASS. It runs outside CI and took about 13 minutes on a clean checkout (r07).
 
 | Folder | Contents |
 |---|---|
