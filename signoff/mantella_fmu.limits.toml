@@ -97,3 +97,8 @@ load_ff    = 6.0
 [[goal]]
 figure = "bench_lane_cycles_per_candidate"   # L x cycles per candidate, sustained workload
 max    = 66.0
+
+[[goal]]
+figure = "die_area_um2"                      # outline fixed at RTL freeze, 279.18 x 139.59 um
+min    = 38970.0
+max    = 38971.5
