@@ -288,7 +288,7 @@ $(HANDOFF_LEF): $(FINAL_GDS) flow/abstract.tcl
 	$(call run,$(HANDOFF_DIR)/abstract.log,env INPUT_DB=$(ECO_DB) LEF=$@ $(call layout,flow/abstract.tcl))
 
 handoff: $(HANDOFF_LEF) liberty flow/handoff_tables.py
-	cp $(FINAL_GDS) $(FINAL_NETLIST) $(LIBERTY_FILES) $(HANDOFF_DIR)/
+	cp $(FINAL_GDS) $(FINAL_NETLIST) $(LIBERTY_FILES) $(SHIFT_LIBERTY_FILES) $(HANDOFF_DIR)/
 	cp $(ECO_DIR)/timing/func_slow.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(ECO_DIR)/timing/func_slow.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	cp $(ECO_DIR)/timing/shift_slow.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc

@@ -26,11 +26,13 @@ if {$side eq "macro"} {
 read_sdc $::env(VIEWS_SDC)
 set_propagated_clock [all_clocks]
 
-# ---------------------------------------------------------------- port delays
-# Every port is timed at zero delay against the clock of its interface, so
-# that the macro's slacks and the model's differ only by the model's error.
-set fabric_ports [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn scan_in[15]
-    hrdata[*] hreadyout hresp irq scan_out[15]}]
+# ---------------------------------------------------------------- port clocks
+# Interface ports are timed against the clock of their interface. Both
+# ports of a scan chain go with the clock that launches its scan_out, read
+# from the macro or from the model, so that a model whose chain ends on
+# another clock differs in the clock column.
+set fabric_ports [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hwdata[*] hready hresetn
+    hrdata[*] hreadyout hresp irq}]
 set fabric_names [lmap port $fabric_ports { get_full_name $port }]
 
 set ports [concat [all_inputs -no_clocks] [all_outputs]]
@@ -38,10 +40,30 @@ set clocks {}
 foreach port $ports {
     set name [get_full_name $port]
     dict set clocks $name [expr {$name in $fabric_names ? "hclk" : "clk"}]
+}
+
+foreach port [get_ports {scan_out[*]}] {
+    set name   [get_full_name $port]
+    set chain  [string range $name [string first {[} $name] end]
+    set launch [lmap clock [get_property [sta::get_port_pin $port] clock_domains] { get_name $clock }]
+    if {[llength $launch] > 1} {
+        error "$name is launched by more than one clock ($launch)"
+    }
+    if {[llength $launch] == 1} {
+        dict set clocks scan_in$chain  $launch
+        dict set clocks scan_out$chain $launch
+    }
+}
+
+# ---------------------------------------------------------------- port delays
+# Every port is timed at zero delay, so that the macro's slacks and the
+# model's differ only by the model's error.
+foreach port $ports {
+    set clock [dict get $clocks [get_full_name $port]]
     if {[get_property $port direction] eq "input"} {
-        set_input_delay 0 -clock [dict get $clocks $name] $port
+        set_input_delay 0 -clock $clock $port
     } else {
-        set_output_delay 0 -clock [dict get $clocks $name] $port
+        set_output_delay 0 -clock $clock $port
     }
 }
 

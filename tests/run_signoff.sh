@@ -61,7 +61,9 @@ step scan_shift    make THREADS="$THREADS" scan-shift SCAN_NETLIST=$FLOW/final/m
 
 # ---------------------------------------------------------------- abutment and models
 step twins         python3 flow/check_twins.py --lef $FLOW/handoff/mantella_fmu.lef --macro mantella_fmu
-step models        make THREADS="$THREADS" model-check
+# model-check covers the functional and the shift models. With -k every
+# corner's verdict is written even where one fails.
+step models        make -k THREADS="$THREADS" model-check
 step chain         make THREADS="$THREADS" chain-check
 
 # ---------------------------------------------------------------- sign-off
