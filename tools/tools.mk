@@ -21,9 +21,11 @@ layout             = env STAGE_SCRIPT=$(1) laypnr -no_init -no_splash -threads $
 LAYOUT_VERSION    := $(shell laypnr -version 2>/dev/null | head -1)
 
 # laypnr's hold repair also pads ends that already meet the margin, which
-# took 1,115 buffers on the routed layout where 37 ends missed. The ECO
-# passes these options to limit it to the ends that miss.
-export ECO_HOLD_OPTIONS = -hold_missed_only
+# took 1,115 buffers on the routed layout where 37 ends missed, and 1,195 on
+# the global routes of run r07 where 33 missed. Every hold repair passes
+# these options to limit it to the ends that miss.
+export HOLD_OPTIONS     = -hold_missed_only
+export ECO_HOLD_OPTIONS = $(HOLD_OPTIONS)
 
 # ---------------------------------------------------------------- viewer
 # Pictures come from OpenROAD, which reads the DEF that laypnr writes.
