@@ -134,9 +134,10 @@ CTS_DIR   = $(BUILD)/cts
 CTS_DB    = $(CTS_DIR)/4_cts.odb
 CTS_DEF   = $(CTS_DIR)/4_cts.def
 CTS_STAMP = $(CTS_DIR)/inputs.sha256
-CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
+CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/views.tcl flow/timing.tcl \
+            constraints/shift.sdc
 CTS_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) \
-            $(SRAM_CLOCK_BUFFER) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+            $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_REACH) $(SRAM_CLOCK_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_OPTIONS) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(CTS_STAMP): $(PLACE_DB) FORCE
 	$(call stamp,$@,$(PLACE_DEF) $(CTS_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(CTS_VARS))
@@ -157,7 +158,7 @@ ROUTE_DEF   = $(ROUTE_DIR)/5_route.def
 ROUTE_STAMP = $(ROUTE_DIR)/inputs.sha256
 ROUTE_FILES = tools/stage.tcl flow/route.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
 ROUTE_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ANTENNA_DIODE) \
-              $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+              $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_OPTIONS) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(ROUTE_STAMP): $(CTS_DB) FORCE
 	$(call stamp,$@,$(CTS_DEF) $(ROUTE_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(ROUTE_VARS))
@@ -174,15 +175,15 @@ route: $(ROUTE_DB)
 
 # ---------------------------------------------------------------- finishing
 # Fill cells go in on the routed layout. The GDS takes the kit's cell
-# layouts, and the SRAMs stay the abstracts of their LEF, since the kit has
-# no layout of them.
+# layouts. The kit has no layout of its SRAMs, and their cells stay empty
+# placeholders (GDS_MACRO_CELLS).
 FINISH_DIR   = $(BUILD)/finish
 FINISH_DB    = $(FINISH_DIR)/6_final.odb
 FINISH_DEF   = $(FINISH_DIR)/6_final.def
 FINISH_GDS   = $(FINISH_DIR)/6_final.gds
 FINISH_STAMP = $(FINISH_DIR)/inputs.sha256
 FINISH_FILES = tools/stage.tcl flow/finish.tcl flow/views.tcl flow/gds_merge.py
-FINISH_VARS  = $(LAYOUT_VERSION) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(DONT_USE)
+FINISH_VARS  = $(LAYOUT_VERSION) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(GDS_MACRO_CELLS) $(DONT_USE)
 
 $(FINISH_STAMP): $(ROUTE_DB) FORCE
 	$(call stamp,$@,$(ROUTE_DEF) $(FINISH_FILES),$(FINISH_VARS))
@@ -192,7 +193,8 @@ $(FINISH_DB): $(FINISH_STAMP)
 
 $(FINISH_GDS): $(FINISH_DB)
 	$(call run,$(FINISH_DIR)/gds.log,$(PYTHON_EXE) flow/gds_merge.py --def $(FINISH_DEF) --layers $(GDS_LAYERS) \
-	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN) --out $@)
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --macro-cells $(GDS_MACRO_CELLS) \
+	    --top $(DESIGN) --out $@)
 
 finish: $(FINISH_DB)
 gds: $(FINISH_GDS)
@@ -207,7 +209,8 @@ ECO_GDS   = $(ECO_DIR)/7_eco.gds
 ECO_NETLIST = $(ECO_DIR)/7_eco.v
 ECO_STAMP = $(ECO_DIR)/inputs.sha256
 ECO_FILES = tools/stage.tcl flow/eco.tcl flow/views.tcl flow/timing.tcl flow/gds_merge.py constraints/shift.sdc
-ECO_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(HOLD_BUFFERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(DONT_USE) \
+ECO_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(HOLD_BUFFERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) \
+            $(GDS_MACRO_CELLS) $(DONT_USE) \
             $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
 $(ECO_STAMP): $(FINISH_DB) FORCE
@@ -220,7 +223,8 @@ $(ECO_DB): $(ECO_STAMP) $(FAST_MACRO_LIBS)
 
 $(ECO_GDS): $(ECO_DB)
 	$(call run,$(ECO_DIR)/gds.log,$(PYTHON_EXE) flow/gds_merge.py --def $(ECO_DEF) --layers $(GDS_LAYERS) \
-	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --top $(DESIGN) --out $@)
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --macro-cells $(GDS_MACRO_CELLS) \
+	    --top $(DESIGN) --out $@)
 
 # ---------------------------------------------------------------- final layout
 # Sign-off and the hand-off views read the ECO's layout under the design's
@@ -327,4 +331,5 @@ clean:
 
 FORCE:
 include flow/models.mk
+include flow/analysis.mk
 include tools/checks.mk

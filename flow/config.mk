@@ -94,9 +94,13 @@ export CTS_MAX_SKEW      = 40
 export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_BUFFER  = BUFx24_ASAP7_75t_L
-export SRAM_CLOCK_BUFFER = BUFx4_ASAP7_75t_L
+export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+export SRAM_CLOCK_LEVELS = 1
+export SRAM_CLOCK_REACH  = 20
+export SRAM_CLOCK_DELAY  = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN       = 5
-export HOLD_BUFFERS      = */BUFx2_ASAP7_75t_R */BUFx3_ASAP7_75t_R */BUFx4_ASAP7_75t_R
+export HOLD_BUFFERS      = */BUFx2_ASAP7_75t_R */BUFx3_ASAP7_75t_R */BUFx4_ASAP7_75t_R */HB1xp67_ASAP7_75t_R \
+                           */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R
 export SETUP_MARGIN      = 5
 
 # ---------------------------------------------------------------- routing
@@ -114,10 +118,16 @@ export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t
 export CELL_GDS   = $(wildcard $(PLATFORM_DIR)/gds/asap7sc7p5t_28_[LRS]*_220121a.gds)
 export GDS_LAYERS = $(PLATFORM_DIR)/KLayout/asap7.lyt
 
+# The kit ships no layout for its SRAMs, so their cells stay empty
+# placeholders for the memory's own layout, as in the kit's own flow.
+export GDS_MACRO_CELLS = empty
+
 # ---------------------------------------------------------------- ECO
-# The flow timed FF hold 2 ps better than sign-off did in run r05, so the
-# ECO pads every end below this margin, in ps.
-export ECO_HOLD_MARGIN = 5
+# Sign-off read FF hold up to 4.7 ps worse than the flow's extraction at
+# the 200 ends nearest to failing in run r07. The ECO pads every end below
+# that difference, rounded up, plus 2 ps to keep at sign-off, in ps
+# (specification, Section 9).
+export ECO_HOLD_MARGIN = 7
 
 # ---------------------------------------------------------------- scan
 export SCAN_CHAINS        = 16

@@ -70,45 +70,80 @@ proc net_driver {net} {
     return NULL
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed from the net
-# above a leaf whose driver is nearest, so that it sits at the depth of the
-# registers.
-set sram_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+# Each SRAM gets a buffer of its own, a sibling of the nearest clock buffer
+# up to SRAM_CLOCK_LEVELS above the registers (1: a leaf buffer). The
+# highest level with a sibling within SRAM_CLOCK_REACH is taken, else the
+# leaf level. The buffer drives one pin and so lands at the early side of
+# the registers' arrivals, where the SRAM's hold time costs the fewest hold
+# cells.
+proc sibling_of {net levels} {
+    set sibling [net_driver $net]
+    for {set level 1} {$level < $levels && $sibling ne "NULL"} {incr level} {
+        set input [[$sibling getInst] findITerm A]
+        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return NULL }
+        set sibling [net_driver [$input getNet]]
+    }
+    return $sibling
+}
+
+proc nearest_sibling {root levels x y} {
+    set best {}
+    foreach net [leaf_nets $root] {
+        set sibling [sibling_of $net $levels]
+        if {$sibling eq "NULL"} continue
+        set above [[$sibling getInst] findITerm A]
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} continue
+        lassign [$sibling getAvgXY] found sibling_x sibling_y
+        set distance [expr {abs($sibling_x - $x) + abs($sibling_y - $y)}]
+        if {![llength $best] || $distance < [lindex $best 1]} {
+            set best [list [$above getNet] $distance]
+        }
+    }
+    return $best
+}
+
+set sram_buffer  [[ord::get_db] findMaster $::env(SRAM_CLOCK_BUFFER)]
+set delay_buffer [[ord::get_db] findMaster $::env(SRAM_CLOCK_DELAY)]
+set dbu         [$block getDbUnitsPerMicron]
 dict for {inst entry} $sram_clocks {
     lassign $entry pin root
     lassign [$pin getAvgXY] found pin_x pin_y
-    set parent ""
-    set best_distance 1e30
-    foreach net [leaf_nets $root] {
-        set driver [net_driver $net]
-        if {$driver eq "NULL"} continue
-        set above [[$driver getInst] findITerm A]
-        if {$above eq "NULL" || [$above getNet] eq "NULL"} continue
-        set above_driver [net_driver [$above getNet]]
-        if {$above_driver eq "NULL"} continue
-        lassign [$above_driver getAvgXY] found x y
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $best_distance} {
-            set parent [$above getNet]
-            set best_distance $distance
-        }
+    for {set level $::env(SRAM_CLOCK_LEVELS)} {$level >= 1} {incr level -1} {
+        set best [nearest_sibling $root $level $pin_x $pin_y]
+        if {[llength $best] && ([lindex $best 1] <= $::env(SRAM_CLOCK_REACH) * $dbu || $level == 1)} break
     }
-    if {$parent eq ""} { error "no leaf net of [$root getName] for [$inst getName]" }
+    if {![llength $best]} { error "no leaf net of [$root getName] for [$inst getName]" }
+    lassign $best parent distance
 
+    # Above the leaf level a delay buffer in front brings the SRAM back to
+    # the early edge of the registers' arrivals, and no earlier.
     set name   [$inst getName]_clock
+    if {$level > 1} {
+        set delay [odb::dbInst_create $block $delay_buffer ${name}_delay]
+        set delayed [odb::dbNet_create $block ${name}_delayed]
+        $delayed setSigType CLOCK
+        [$delay findITerm A] connect $parent
+        [$delay findITerm Y] connect $delayed
+        $delay setLocation [expr {$pin_x - 4 * $dbu}] $pin_y
+        $delay setPlacementStatus PLACED
+        set parent $delayed
+    }
     set buffer [odb::dbInst_create $block $sram_buffer ${name}_buffer]
     set net    [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $pin connect $net
-    $buffer setLocation [expr {$pin_x - 2000}] $pin_y
+    $buffer setLocation [expr {$pin_x - 2 * $dbu}] $pin_y
     $buffer setPlacementStatus PLACED
-    puts [format "%-26s from %-30s %7.1f um from its driver" [$inst getName] [$parent getName] \
-        [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "%-26s from %-30s level %d, %5.1f um from its sibling" [$inst getName] [$parent getName] \
+        $level [expr {$distance / double($dbu)}]]
 }
 global_connect
 detailed_placement
+
+# ---------------------------------------------------------------- scan order
+source flow/scan_reorder.tcl
 
 # ---------------------------------------------------------------- port budgets after the tree
 # The port delays count from the mean clock arrival, which is known only now,
@@ -123,7 +158,7 @@ report_clock_latency -digits 1
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_OPTIONS)
 set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose

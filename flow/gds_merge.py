@@ -19,6 +19,9 @@ def main():
     parser.add_argument("--gds", nargs="+", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macro-cells", choices=["abstract", "empty"], default="abstract",
+                        help="what the GDS holds for a cell without a layout in the kit: "
+                             "its LEF abstract, or nothing (an empty placeholder)")
     args = parser.parse_args()
 
     # layout from DEF
@@ -55,6 +58,8 @@ def main():
         if source is None:
             if not cell.is_empty() and cell.name not in abstracts:
                 abstracts.append(cell.name)
+                if args.macro_cells == "empty":
+                    cell.clear()
             continue
         cell.clear()
         cell.copy_tree(source)
@@ -67,7 +72,8 @@ def main():
 
     print(f"cells from the kit's layouts: {merged}")
     for name in sorted(abstracts):
-        print(f"kept as abstract: {name} ({placed.get(name, 0)} placed)")
+        kept = "kept as abstract" if args.macro_cells == "abstract" else "empty placeholder"
+        print(f"{kept}: {name} ({placed.get(name, 0)} placed)")
 
     layout.write(args.out)
     print(f"wrote {args.out}")

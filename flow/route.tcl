@@ -30,7 +30,7 @@ foreach corner $::env(CORNERS) {
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 unset_dont_use $hold_buffers
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_OPTIONS)
 set_dont_use $hold_buffers
 detailed_placement
 check_placement -verbose
