@@ -102,31 +102,35 @@ SS and FF.
 ===================
 
 Each instance takes ``clk`` at the centre of its north edge, and the top
-balances the four roots. The insertion of ``clk`` and ``hclk`` measured on
-the routed macro of run r07 over every register and SRAM clock pin is given
-in the following table. The Liberty models carry the same insertion in their
-arcs.
+balances the four roots. The insertion of ``clk`` and ``hclk`` over every
+register and SRAM clock pin, measured on the routed macro of run r07, is
+given in the following table. The spread is the difference between the
+latest and the earliest pin. The Liberty models carry the same insertion in
+their arcs. In shift mode both clocks run at 100 MHz on the same trees.
 
-=======  ========================  ====================
-Corner   ``clk`` insertion (ps)    ``hclk`` insertion (ps)
-=======  ========================  ====================
-SS       228.9 to 277.8            64.3 to 65.5
-TT       171.3 to 208.5            47.2 to 48.3
-FF       138.2 to 168.7            37.8 to 39.0
-=======  ========================  ====================
+=======  ========================  ===========  =========================  ===========
+Corner   ``clk`` insertion (ps)    Spread (ps)  ``hclk`` insertion (ps)    Spread (ps)
+=======  ========================  ===========  =========================  ===========
+SS       228.9 to 277.8            49.0         64.3 to 65.5               1.2
+TT       171.3 to 208.5            37.1         47.2 to 48.3               1.1
+FF       138.2 to 168.7            30.5         37.8 to 39.0               1.2
+=======  ========================  ===========  =========================  ===========
 
-The models are written from the functional mode with no port delays and no
-driving cell, so each arc is the macro's own, and the top adds its
-neighbours' delays. Their check arcs carry the macro's derates, and a top
-that reads them should derate only their delay arcs by 5%. A top clock taken
-as ideal would remove each model's own insertion from the paths, so the top
-must propagate its clock to the models' clock pins. Timed so in a
-two-instance top, the chain paths between neighbours had a setup slack of
-351 ps at SS and a hold slack of 144 ps at SS and 68 ps at FF in run r07.
-Every port path of the models lies within 0.5 ps of the routed macro's own
-timing at each corner. The macro plans at most 300 ps of insertion and 60 ps of skew at SS (Mantella-FMU
-Design Specification, Section 9). The chain paths between neighbours depend
-on both figures, because the two instances share only the top's tree.
+The macro plans at most 300 ps of insertion and 60 ps of skew at SS
+(Mantella-FMU Design Specification, Section 9). The chain paths between
+neighbours depend on both figures, because the two instances share only the
+top's tree.
+
+The models are written with no port delays and no driving cell, so each arc
+is the macro's own, and the top adds its neighbours' delays. Their check arcs
+carry the macro's derates, and a top that reads them should derate only their
+delay arcs by 5%. A top clock taken as ideal would remove each model's own
+insertion from the paths, so the top must propagate its clock to the models'
+clock pins. Timed so in a two-instance top, the chain paths between
+neighbours had a setup slack of 351 ps at SS and a hold slack of 144 ps at SS
+and 68 ps at FF in run r07. In the same run every port path of the
+functional models lay within 0.5 ps of the routed macro's own timing at each
+corner.
 
 The top must meet the port budgets of the Mantella-FMU Design Specification,
 Section 7.1. Each instance has 16 scan chains, with ``scan_in[15:0]`` and
@@ -135,60 +139,120 @@ Section 7.1. Each instance has 16 scan chains, with ``scan_in[15:0]`` and
 6 Power
 =======
 
-The macro's IR analysis assumes the chip's bumps on a 40 um square array
-centred on each instance, with VDD and VSS bumps in a checkerboard, and a
-16 um pad at each bump that joins the nearest M9 strap of its net. The top
-must place its bumps over every instance at these positions or at a finer
-pitch. The specification's IR-drop limit of 3% per rail then runs from bump
-to cell within the macro (Mantella-FMU Design Specification, Section 10), and
-the bumps and the package come on top of it.
+The macro's IR analysis assumes the chip's bumps over each instance at the
+positions given in the Mantella-FMU Design Specification, Section 10, and the
+top must place its bumps there or at a finer pitch. That section also states
+the macro's share of the chip's IR-drop budget. The drop in the top's own
+grid, the bumps and the package adds to that share and must fit in the rest
+of the chip's budget.
 
-The macro's power and IR figures assume 2.0 mW for each of the four
-``fakeram7_256x256`` macros and 0.6 mW for each of the four smaller ones,
-10.4 mW per instance and 41.6 mW for the four, because the abstract SRAM
-models carry no power data.
+The SRAM power that the macro's power and IR figures assume is listed by
+instance in the SRAM power table of the hand-off views. It comes to 10.4 mW
+an instance and 41.6 mW for the four. It is an estimate, because the abstract
+SRAM models carry no power data.
 
 7 Hand-off views
 ================
 
-The views handed to chip integration are given in the following table.
-Figures that rest on the abstract SRAM models are marked as estimates in the
-views and their reports.
+``make handoff`` writes the views of the following table to
+``build/flow/handoff`` from the routed layout after the ECO. A note that
+begins with "Estimate" marks a view, or a part of one, that rests on the
+abstract or typical-only SRAM models. The SRAM macros have a typical Liberty
+view only, which the constraints derate by 10% early and late at every
+corner.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 45 35
+   :widths: 27 8 8 31 26
 
-   * - View
-     - Content
-     - Estimate
-   * - LEF
-     - outline, pins, obstructions and M9 power pins
+   * - File
+     - Mode
+     - Corner
+     - Content and use
+     - Notes
+   * - ``mantella_fmu.lef``
      -
-   * - GDS
-     - merged layout of the routed macro
-     - the SRAM macros appear only as their abstract footprints, because the
-       kit ships no layout for them
-   * - Netlist
-     - routed Verilog netlist with the scan chains stitched
      -
-   * - Liberty, SS, TT and FF
-     - timing models extracted from the routed macro, with the insertion of
-       each clock stated
-     - paths that start or end at an SRAM use the model's typical timing at
-       every corner
-   * - SPEF
-     - parasitics of the routed macro
-     - no parasitics inside the SRAM macros
-   * - SDC
-     - constraints of the ``func`` and ``shift`` modes
+     - Outline, signal pins, obstructions and M9 power pins, for the top's
+       floorplan and routing and the abutment check
      -
-   * - Pin order
-     - order and positions of the pins
+   * - ``mantella_fmu.gds``
      -
-   * - SRAM power
-     - the assumption of Section 6
-     - assumed, not measured
+     -
+     - Merged layout of the routed macro, for the chip's GDS merge
+     - The eight SRAM cells are empty placeholders for the memory's own
+       layout, because the kit ships none. The chip's GDS merge must replace
+       them, and the chip's DRC and LVS then check the memory itself
+   * - ``mantella_fmu.v``
+     -
+     -
+     - Routed netlist after the ECO, with the scan chains stitched, for
+       flat timing, simulation and LVS at the top
+     - The SRAMs are instances of the kit's macros
+   * - ``mantella_fmu.spef``
+     -
+     - all
+     - Parasitics of the routed macro, for flat timing at the top. The kit
+       has one set of extraction rules, so one file serves every corner.
+     - The nets end at the SRAM pins
+   * - ``mantella_fmu_func.sdc``
+     - func
+     - all
+     - Constraints under which the macro was timed, with propagated clocks
+       and the port budgets
+     -
+   * - ``mantella_fmu_shift.sdc``
+     - shift
+     - all
+     - Constraints of scan shift at 100 MHz
+     -
+   * - ``mantella_fmu_ss.lib``
+     - func
+     - SS
+     - Timing model for setup at the top, with the insertion of Section 5
+     - Estimate for every path that starts or ends at an SRAM
+   * - ``mantella_fmu_tt.lib``
+     - func
+     - TT
+     - Timing model at the typical corner, with the insertion of Section 5
+     - Estimate for every path that starts or ends at an SRAM
+   * - ``mantella_fmu_ff.lib``
+     - func
+     - FF
+     - Timing model for hold at the top, with the insertion of Section 5
+     - Estimate for every path that starts or ends at an SRAM
+   * - ``mantella_fmu_shift_ss.lib``
+     - shift
+     - SS
+     - Timing model of scan shift, for the top's scan timing
+     - Estimate for every path that starts or ends at an SRAM. Not part of
+       run r07
+   * - ``mantella_fmu_shift_tt.lib``
+     - shift
+     - TT
+     - Timing model of scan shift at the typical corner
+     - Estimate for every path that starts or ends at an SRAM. Not part of
+       run r07
+   * - ``mantella_fmu_shift_ff.lib``
+     - shift
+     - FF
+     - Timing model of scan shift, for the top's scan hold
+     - Estimate for every path that starts or ends at an SRAM. Not part of
+       run r07
+   * - ``mantella_fmu_pins.csv``
+     -
+     -
+     - Pin order, with the direction, edge, layer, centre and width of every
+       signal pin, edges in the order north, east, south, west
+     -
+   * - ``mantella_fmu_sram_power.csv``
+     -
+     -
+     - Power assumed for each SRAM macro in the power and IR analysis
+     - Estimate: assumed, not measured
 
-Every port path in the Liberty models lies within 10 ps of the routed
-macro's own timing analysis at each corner.
+The specification requires every port path in the Liberty models to lie
+within 10 ps of the routed macro's own timing analysis at each corner. In
+run r07 only the functional models were built and checked (Section 5). The
+shift-mode models were not part of run r07 and have not yet been compared
+with the macro's own timing.

@@ -8,7 +8,7 @@
 # a layout stage: run make eco first.
 ANALYSIS_DIR = $(BUILD)/analysis
 
-.PHONY: hold-budget chain-hops hold-offset
+.PHONY: hold-budget chain-hops hold-offset unit-cells
 
 # Hold cells by the pins that they finally drive, and the hold budget of the
 # ends behind them, at SS and FF.
@@ -38,3 +38,7 @@ $(ANALYSIS_DIR)/hold_slacks_fast.tsv: $(ECO_DEF) flow/hold_slacks.tcl flow/views
 
 hold-offset: $(ANALYSIS_DIR)/hold_slacks_fast.tsv flow/hold_offset.py
 	$(PYTHON) flow/hold_offset.py --flow $< --signoff $(SIGNOFF_RUN)/timing/func/FF/sta.tsv
+
+# Synthesized cells of each unit, for the specification's unit table.
+unit-cells: $(SYNTH_NETLIST) flow/unit_cells.py
+	$(PYTHON) flow/unit_cells.py --netlist $(SYNTH_NETLIST) --top-rtl rtl/mantella_fmu.sv --lefs $(CELL_LEFS) $(MACRO_LEFS)

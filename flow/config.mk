@@ -95,7 +95,7 @@ export CTS_BUFFERS       = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_
 export CTS_ROOT_BUFFER   = BUFx24_ASAP7_75t_L
 export CTS_TRUNK_BUFFER  = BUFx24_ASAP7_75t_L
 export SRAM_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
-export SRAM_CLOCK_LEVELS = 1
+export SRAM_CLOCK_LEVELS = 2
 export SRAM_CLOCK_REACH  = 20
 export SRAM_CLOCK_DELAY  = BUFx4_ASAP7_75t_L
 export HOLD_MARGIN       = 5
@@ -126,7 +126,7 @@ export GDS_MACRO_CELLS = empty
 # Sign-off read FF hold up to 4.7 ps worse than the flow's extraction at
 # the 200 ends nearest to failing in run r07. The ECO pads every end below
 # that difference, rounded up, plus 2 ps to keep at sign-off, in ps
-# (specification, Section 9).
+# (specification, Section 9.1).
 export ECO_HOLD_MARGIN = 7
 
 # ---------------------------------------------------------------- scan

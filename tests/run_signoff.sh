@@ -66,6 +66,10 @@ step twins         python3 flow/check_twins.py --lef $FLOW/handoff/mantella_fmu.
 step models        make -k THREADS="$THREADS" model-check
 step chain         make THREADS="$THREADS" chain-check
 
+# ---------------------------------------------------------------- hold cells and chain stages
+step hold_budget   make THREADS="$THREADS" hold-budget
+step chain_hops    make THREADS="$THREADS" chain-hops
+
 # ---------------------------------------------------------------- sign-off
 # SIGNOFF OPEN exits 0, and only SIGNOFF PASS passes this step.
 full_signoff() {
@@ -74,6 +78,15 @@ full_signoff() {
 }
 step signoff       full_signoff
 grep -E '^SIGNOFF ' "$LOGS/signoff.log" | tail -n 1
+step hold_offset   make THREADS="$THREADS" hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu
+
+# ---------------------------------------------------------------- exit criteria
+MODELS=$FLOW/views/model_check
+step criteria      python3 tests/exit_criteria.py --report build/signoff/mantella_fmu/report.json \
+                       --twins "$LOGS/twins.log" \
+                       --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
+                       --chain $FLOW/views/chain_check/{ss,ff}_verdict.txt
+cat "$LOGS/criteria.log"
 
 echo
 if [ "$failed" -ne 0 ]; then
