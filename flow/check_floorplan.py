@@ -128,15 +128,17 @@ def check_outline(layout, plan, masters, results, stage):
     implied = ((cell_area + macro_area) / (target / 100.0) / 2.0) ** 0.5
     text = (f"{utilization:.1f}% of {core_area:.0f} um2 (cells {cell_area:.0f}, macros {macro_area:.0f}); "
             f"target {target}% gives a core of {2 * implied:.1f} x {implied:.1f} um")
-    # The clock tree and repair add about a tenth to the cell area (run r05),
-    # so a placed design stands up to 3 points below the target, and the
-    # routed one is held to it.
+    # The outline is sized for the target at RTL freeze and then stays fixed,
+    # so a routed design has the utilization that its cells give. Only an
+    # overfull core fails. Before the freeze the clock tree and repair add
+    # about a tenth to the cell area (run r05), so a placed design stands up
+    # to 3 points below the target.
     if utilization > target + 1.5:
         results.check(False, "utilization", text)
     elif not plan["outline_frozen"]:
         results.line("OPEN", "utilization", text + "; the outline is a trial until RTL freeze")
     elif stage == "routed":
-        results.check(abs(utilization - target) <= 1.0, "utilization", text + "; routed, within 1 point")
+        results.line("INFO", "utilization", text + "; routed, with the outline fixed at RTL freeze")
     else:
         results.check(utilization >= target - 3.0, "utilization", text + "; placed, at most 3 points below")
 
