@@ -103,7 +103,7 @@ SS and FF.
 
 Each instance takes ``clk`` at the centre of its north edge, and the top
 balances the four roots. The insertion of ``clk`` and ``hclk`` over every
-register and SRAM clock pin, measured on the routed macro of run r07, is
+register and SRAM clock pin, measured on the routed macro of run r09, is
 given in the following table. The spread is the difference between the
 latest and the earliest pin. The Liberty models carry the same insertion in
 their arcs. In shift mode both clocks run at 100 MHz on the same trees.
@@ -111,9 +111,9 @@ their arcs. In shift mode both clocks run at 100 MHz on the same trees.
 =======  ========================  ===========  =========================  ===========
 Corner   ``clk`` insertion (ps)    Spread (ps)  ``hclk`` insertion (ps)    Spread (ps)
 =======  ========================  ===========  =========================  ===========
-SS       228.9 to 277.8            49.0         64.3 to 65.5               1.2
-TT       171.3 to 208.5            37.1         47.2 to 48.3               1.1
-FF       138.2 to 168.7            30.5         37.8 to 39.0               1.2
+SS       219.3 to 260.7            41.4         64.6 to 65.6               1.0
+TT       165.1 to 197.0            31.9         47.4 to 48.3               1.0
+FF       134.0 to 161.0            27.0         37.8 to 38.9               1.1
 =======  ========================  ===========  =========================  ===========
 
 The macro plans at most 300 ps of insertion and 60 ps of skew at SS
@@ -127,10 +127,13 @@ carry the macro's derates, and a top that reads them should derate only their
 delay arcs by 5%. A top clock taken as ideal would remove each model's own
 insertion from the paths, so the top must propagate its clock to the models'
 clock pins. Timed so in a two-instance top, the chain paths between
-neighbours had a setup slack of 351 ps at SS and a hold slack of 144 ps at SS
-and 68 ps at FF in run r07. In the same run every port path of the
-functional models lay within 0.5 ps of the routed macro's own timing at each
-corner.
+neighbours had a setup slack of 350 ps at SS and a hold slack of 134 ps at SS
+and 64 ps at FF in run r09. In the same run every port path of the
+functional and the shift-mode models lay within 0.72 ps of the routed
+macro's own timing at each corner, over 672 ports in the functional mode and
+670 in shift mode. The other ports carry no path: the test controls and, in
+shift mode, the resets are held by case analysis, 17 inputs are read by no
+cell and 23 result bits are constant.
 
 The top must meet the port budgets of the Mantella-FMU Design Specification,
 Section 7.1. Each instance has 16 scan chains, with ``scan_in[15:0]`` and
@@ -225,20 +228,17 @@ corner.
      - shift
      - SS
      - Timing model of scan shift, for the top's scan timing
-     - Estimate for every path that starts or ends at an SRAM. Not part of
-       run r07
+     - Estimate for every path that starts or ends at an SRAM
    * - ``mantella_fmu_shift_tt.lib``
      - shift
      - TT
      - Timing model of scan shift at the typical corner
-     - Estimate for every path that starts or ends at an SRAM. Not part of
-       run r07
+     - Estimate for every path that starts or ends at an SRAM
    * - ``mantella_fmu_shift_ff.lib``
      - shift
      - FF
      - Timing model of scan shift, for the top's scan hold
-     - Estimate for every path that starts or ends at an SRAM. Not part of
-       run r07
+     - Estimate for every path that starts or ends at an SRAM
    * - ``mantella_fmu_pins.csv``
      -
      -
@@ -252,7 +252,8 @@ corner.
      - Estimate: assumed, not measured
 
 The specification requires every port path in the Liberty models to lie
-within 10 ps of the routed macro's own timing analysis at each corner. In
-run r07 only the functional models were built and checked (Section 5). The
-shift-mode models were not part of run r07 and have not yet been compared
-with the macro's own timing.
+within 10 ps of the routed macro's own timing analysis at each corner. All
+six models were built and checked in run r09 (Section 5). The shift-mode
+models differ from the functional ones in the resets, which have no arcs in
+shift mode. Neither mode gives ``scan_en`` or ``test_mode`` an arc, because
+both modes hold them constant.

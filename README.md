@@ -8,41 +8,70 @@ up to 512 keypoints, gates up to 256 landmarks by a Mahalanobis test over the
 grid cells under each gate, forms exact squared L2 distances on a 32-lane
 array, applies the ratio test and sends only mutual-nearest pairs.
 
-![Routed design](runs/images/r07_final.png)
+![Routed design](runs/images/r09_route.png)
 
-The design is **not signed off**. The RTL is frozen and the outline fixed at
-279.18 x 139.59 um. The latest whole sign-off run (r07) ends in SIGNOFF OPEN
-with one open check, drc, whose 128 M4 spacing markers all lie inside the
-kit's SRAM abstracts, between a signal pin and the same macro's supply rail.
-That item is listed in `signoff/pending` as a fault of the check, with the
-project's own script `flow/check_abstract_markers.py` standing in for it.
+## Release 1.0
+
+Release 1.0 is the frozen RTL (L = 32) on the outline fixed at RTL freeze,
+279.18 x 139.59 um, routed and judged in both modes (functional and scan
+shift) at SS, TT and FF. Its figures come from run r09 of commit `c4c65c3`,
+whose layout inputs are those of the release. The whole sign-off run ends in
+**SIGNOFF PASS**.
+
+Closed in this release:
+
+- drc. The SRAM cells are streamed as empty placeholders for the memory's
+  own layout, as the kit's flow does, and sign-off takes them as their LEF
+  pins. The 128 M4 spacing markers of r07, all between shapes of the kit's
+  SRAM abstracts, are gone (run r08).
+- Hold cells cut at their cause, from 6,919 to 1,305: scan chains reordered
+  by clock leaf after the tree, the kit's delay cells for hold, padding only
+  of ends that miss, and four SRAM clocks at the registers' early edge
+  (runs r08 and r09). Placed cells fell from 40,441 to 34,819.
+- The ECO's hold margin of 7 ps, derived from the measured difference
+  between the flow and sign-off at FF (specification, Section 9.1).
+- Shift-mode Liberty models at SS, TT and FF beside the functional ones,
+  all six within 0.72 ps of the routed macro's own timing.
+- The chain's stages where the layout has them, with each hop's slack
+  (specification, Section 8.3).
+
+Open, listed in `signoff/pending`, none of which fails a check:
+
+- `mutant_fetch_row`, `mutant_gate_entry` and `mutant_enter_done`: three
+  surviving mutants, each argued equivalent in its row. Directed tests from
+  the specification did not tell them apart at the ports or at a documented
+  register. The mutant scores pass (93.3% and 95%).
+
+The planned size of about 48,000 placed cells is corrected to the measured
+count: L = 32 is the largest lane count, the lanes took 8,312 cells against
+the estimated 18,000, and nothing is added to reach the estimate. With the
+outline fixed, the routed utilization is what the cells give, 51.8% against
+the 53% for which the outline was sized.
 
 ## Targets
 
-The following table compares the specification's targets with the latest
-measured results. Each figure names the run that produced it (see
-[runs/runs.rst](runs/runs.rst)).
+The following table compares the specification's targets with the release's
+measured results, all from run r09 (see [runs/runs.rst](runs/runs.rst)).
+Figures at the SRAM pins rest on abstract models with a typical view only and
+are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +36.9 ps routed, sign-off STA | r07 |
-| Hold | at SS and FF | +21.6 ps at SS, +2.46 ps at FF | r07 |
-| Scan shift mode | 100 MHz | setup +320 ps, hold as functional | r07 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 229 to 278 ps, 49 ps, registers and SRAM pins | r07 |
-| Placed cells | about 48,000 | **40,441** routed at L = 32 (33,126 before the tree) | r07 |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r07 |
-| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um, 53.0% routed | r07 |
-| SLVT share | at most 32% of cells | 5.4% | r07 |
-| Static IR drop | 3% per rail, bump to cell | 2.36%, fed at a 40 um bump array (estimate) | r07 |
-| DRC and LVS | clean | **128 M4 spacing markers inside the SRAM abstracts**, LVS passes | r07 |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r07 |
-| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.5 ps (672 ports) | r07 |
-| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +351 ps, hold +144 / +68 ps | r07 |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN, drc open | r07 |
-
-The figures of r07 come from commit `bbc288d`, as its record says. Figures at
-the SRAM pins rest on abstract models with a typical view only and are
-estimates. The open items are listed in `signoff/pending`.
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +30.3 ps, sign-off STA | r09 |
+| Hold | at SS and FF | +18.7 ps at SS, +3.80 ps at FF | r09 |
+| Scan shift mode | 100 MHz | setup +325.9 ps, hold as functional | r09 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.3 to 260.7 ps, 41.4 ps, registers and SRAM pins | r09 |
+| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **34,819** routed (29,990 synthesized) | r09 |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r09 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 51.8% routed | r09 |
+| SLVT share | at most 32% of cells | 6.2% | r09 |
+| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | r09 |
+| DRC and LVS | clean | clean, SRAM cells as placeholders | r09 |
+| Power | workload at TT | 50.5 mW (estimate, SRAM power assumed) | r09 |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r09 |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models | r09 |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +350 ps, hold +134 / +64 ps | r09 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** | r09 |
 
 ## Use
 
@@ -57,8 +86,9 @@ abutted copies of the LEF, and the early sign-off run on the placed DEF.
 `make all` runs the flow alone, and `make bench` the testbench in Verilator.
 `make signoff` rebuilds the layout from the RTL to GDS with the ECO, writes
 the hand-off views (`make handoff`), runs the project's own checks on the
-routed views and then the whole sign-off run, which passes only on SIGNOFF
-PASS. It runs outside CI and took about 13 minutes on a clean checkout (r07).
+routed views, the whole sign-off run, which passes only on SIGNOFF PASS, and
+the hold, chain and exit-criteria reports of the same build. It runs outside
+CI.
 
 | Folder | Contents |
 |---|---|
