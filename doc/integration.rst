@@ -103,7 +103,7 @@ SS and FF.
 
 Each instance takes ``clk`` at the centre of its north edge, and the top
 balances the four roots. The insertion of ``clk`` and ``hclk`` over every
-register and SRAM clock pin, measured on the routed macro of run r09, is
+register and SRAM clock pin, measured on the routed macro of runs r09 and r10, is
 given in the following table. The spread is the difference between the
 latest and the earliest pin. The Liberty models carry the same insertion in
 their arcs. In shift mode both clocks run at 100 MHz on the same trees.
@@ -128,7 +128,7 @@ delay arcs by 5%. A top clock taken as ideal would remove each model's own
 insertion from the paths, so the top must propagate its clock to the models'
 clock pins. Timed so in a two-instance top, the chain paths between
 neighbours had a setup slack of 350 ps at SS and a hold slack of 134 ps at SS
-and 64 ps at FF in run r09. In the same run every port path of the
+and 64 ps at FF in runs r09 and r10. In the same runs every port path of the
 functional and the shift-mode models lay within 0.72 ps of the routed
 macro's own timing at each corner, over 672 ports in the functional mode and
 670 in shift mode. The other ports carry no path: the test controls and, in
@@ -253,7 +253,7 @@ corner.
 
 The specification requires every port path in the Liberty models to lie
 within 10 ps of the routed macro's own timing analysis at each corner. All
-six models were built and checked in run r09 (Section 5). The shift-mode
+six models were built and checked in runs r09 and r10 (Section 5). The shift-mode
 models differ from the functional ones in the resets, which have no arcs in
 shift mode. Neither mode gives ``scan_en`` or ``test_mode`` an arc, because
 both modes hold them constant.

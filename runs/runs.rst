@@ -26,14 +26,15 @@ r06    hold margin 12 ps            sign-off timing  +32.1     0.0       -2.71  
 r07    frozen outline               sign-off         +36.9     0.0       +2.46   1         128    6370
 r08    hold cells at their cause    sign-off         +36.2     0.0       +4.39   n/a       0      5909
 r09    SRAM clock at early edge     sign-off         +30.3     0.0       +3.80   1         0      5894
+r10    release 1.0, clean checkout  sign-off         +30.3     0.0       +3.80   1         0      5894
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
 :doc:`r03_gate_turnaround`, :doc:`r04_first_route`,
 :doc:`r05_first_signoff`, :doc:`r06_hold_margin`, which was reverted,
-:doc:`r07_frozen_outline`, :doc:`r08_hold_cells` and :doc:`r09_sram_clock`.
-The rows r05 and r07 to r09 give the sign-off command's own figures for the
-functional mode and its DRC marker count. The overflow of r07 and r09 is
+:doc:`r07_frozen_outline`, :doc:`r08_hold_cells`, :doc:`r09_sram_clock` and
+:doc:`r10_release`. The rows r05 and r07 to r10 give the sign-off command's own figures for the
+functional mode and its DRC marker count. The overflow of r07, r09 and r10 is
 that of global routing, which detailed routing resolved, and the global
 route's log of r08 was not kept. The file
 ``signoff.csv`` holds the figures of the latest whole sign-off run, written

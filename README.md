@@ -14,9 +14,14 @@ array, applies the ratio test and sends only mutual-nearest pairs.
 
 Release 1.0 is the frozen RTL (L = 32) on the outline fixed at RTL freeze,
 279.18 x 139.59 um, routed and judged in both modes (functional and scan
-shift) at SS, TT and FF. Its figures come from run r09 of commit `c4c65c3`,
-whose layout inputs are those of the release. The whole sign-off run ends in
-**SIGNOFF PASS**.
+shift) at SS, TT and FF. Its figures come from run r10, one `make signoff`
+on a clean checkout of commit `14c895b`, which rebuilt the layout to GDS,
+wrote the hand-off views and ran the project's own checks and the whole
+sign-off run on that one build. The whole sign-off run ends in
+**SIGNOFF PASS**, and all 23 exit criteria of the build are met. The run with
+the release bars (`signoff run signoff/mantella_fmu.toml --release`) on the
+same build also ends in SIGNOFF PASS. The design is signed off at release
+1.0 (record r10).
 
 Closed in this release:
 
@@ -51,27 +56,27 @@ the 53% for which the outline was sized.
 ## Targets
 
 The following table compares the specification's targets with the release's
-measured results, all from run r09 (see [runs/runs.rst](runs/runs.rst)).
+measured results, all from run r10 (see [runs/runs.rst](runs/runs.rst)).
 Figures at the SRAM pins rest on abstract models with a typical view only and
 are estimates.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +30.3 ps, sign-off STA | r09 |
-| Hold | at SS and FF | +18.7 ps at SS, +3.80 ps at FF | r09 |
-| Scan shift mode | 100 MHz | setup +325.9 ps, hold as functional | r09 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.3 to 260.7 ps, 41.4 ps, registers and SRAM pins | r09 |
-| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **34,819** routed (29,990 synthesized) | r09 |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r09 |
-| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 51.8% routed | r09 |
-| SLVT share | at most 32% of cells | 6.2% | r09 |
-| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | r09 |
-| DRC and LVS | clean | clean, SRAM cells as placeholders | r09 |
-| Power | workload at TT | 50.5 mW (estimate, SRAM power assumed) | r09 |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r09 |
-| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models | r09 |
-| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +350 ps, hold +134 / +64 ps | r09 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** | r09 |
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +30.3 ps, sign-off STA | r10 |
+| Hold | at SS and FF | +18.7 ps at SS, +3.80 ps at FF | r10 |
+| Scan shift mode | 100 MHz | setup +325.9 ps, hold as functional | r10 |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.3 to 260.7 ps, 41.4 ps, registers and SRAM pins | r10 |
+| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **34,819** routed (29,990 synthesized) | r10 |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r10 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 51.8% routed | r10 |
+| SLVT share | at most 32% of cells | 6.2% | r10 |
+| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | r10 |
+| DRC and LVS | clean | clean, SRAM cells as placeholders | r10 |
+| Power | workload at TT | 50.5 mW (estimate, SRAM power assumed) | r10 |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r10 |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models | r10 |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +350 ps, hold +134 / +64 ps | r10 |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | r10 |
 
 ## Use
 
@@ -88,7 +93,7 @@ abutted copies of the LEF, and the early sign-off run on the placed DEF.
 the hand-off views (`make handoff`), runs the project's own checks on the
 routed views, the whole sign-off run, which passes only on SIGNOFF PASS, and
 the hold, chain and exit-criteria reports of the same build. It runs outside
-CI.
+CI and took 21 minutes on a clean checkout (r10), and `make ci` about 7.
 
 | Folder | Contents |
 |---|---|
