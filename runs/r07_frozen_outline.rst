@@ -103,7 +103,7 @@ kit's SRAM LEFs draw each signal pin from x = 0 to 0.024 um and the macro's
 own M4 supply rails from x = 0.048 um, and where a pin lies at the height of
 a rail the two shapes of the abstract are 24 nm apart. The abstracts hold 131
 such gaps in each ``fakeram7_256x256``, 35 in each ``fakeram_256x64`` and 21
-in ``fakeram7_256x34``. The script ``flow/check_abstract_markers.py`` maps
+in ``fakeram7_256x34``. The script ``flow/check_abstract_markers.py`` (removed after r08) maps
 these gaps onto the placed macros and found all 128 markers on them and none
 elsewhere, so no wire of the design is part of a marker. The check judges two
 shapes of the same black box against each other, so the item stays open
