@@ -333,3 +333,4 @@ FORCE:
 include flow/models.mk
 include flow/analysis.mk
 include tools/checks.mk
+include flow/eco1/eco1.mk
