@@ -15,11 +15,13 @@ STITCH   = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flops", re.M)
 
 def read_netlist(path):
     loads = {}
+    scan_flops = set()
     with open(path) as netlist:
         text = netlist.read()
     for master, name, body in INSTANCE.findall(text):
         pins = dict(PIN.findall(body))
         if master.startswith("SDF"):
+            scan_flops.add(name.strip())
             output = "QN" if "QN" in pins else "Q"
             step = ("SI", output, 1, output == "QN")
         elif re.match(r"(BUF|HB)", master):
@@ -30,26 +32,31 @@ def read_netlist(path):
             continue
         source, sink, flops, inverts = step
         if source in pins and sink in pins:
-            loads.setdefault(pins[source], []).append((pins[sink], flops, inverts))
-    return loads
+            loads.setdefault(pins[source], []).append((pins[sink], flops, inverts, name.strip()))
+    return loads, scan_flops
 
 
 # Depth-first from the scan input, since a flop's output also feeds buffers
-# of the function that lead nowhere in the chain.
-def trace(loads, chain):
+# of the function that lead nowhere in the chain. The flops of the path
+# that reaches the scan output are the chain.
+def trace(loads, chain, reached):
     start = f"scan_in[{chain}]"
     end = f"scan_out[{chain}]"
-    stack = [(start, 0, False)]
-    seen = set()
+    stack = [(start, 0, False, None, None)]
+    parent = {}
     while stack:
-        net, length, inverted = stack.pop()
-        if net == end:
-            return length, inverted
-        if net in seen:
+        net, length, inverted, previous, flop = stack.pop()
+        if net in parent:
             continue
-        seen.add(net)
-        for sink, flops, inverts in loads.get(net, []):
-            stack.append((sink, length + flops, inverted ^ inverts))
+        parent[net] = (previous, flop)
+        if net == end:
+            while net is not None:
+                net, flop = parent[net]
+                if flop:
+                    reached.add(flop)
+            return length, inverted
+        for sink, flops, inverts, name in loads.get(net, []):
+            stack.append((sink, length + flops, inverted ^ inverts, net, name if flops else None))
     return None
 
 
@@ -63,7 +70,8 @@ def main():
 
     with open(arguments.stitch_log) as log:
         stitched = {int(chain): int(length) for chain, _, length in STITCH.findall(log.read())}
-    loads = read_netlist(arguments.netlist)
+    loads, scan_flops = read_netlist(arguments.netlist)
+    reached = set()
 
     # table rows
     rows = []
@@ -73,7 +81,7 @@ def main():
             print(f"chain {chain:2d}  missing from the stitch report")
             failures += 1
             continue
-        found = trace(loads, chain)
+        found = trace(loads, chain, reached)
         if found is None:
             print(f"chain {chain:2d}  no path from scan_in to scan_out in the netlist")
             failures += 1
@@ -84,9 +92,18 @@ def main():
         print(f"chain {chain:2d}  {stitched[chain]:4d} flops  {'inverted' if inverted else 'true':8s}{verdict}")
         rows.append(f"{stitched[chain]:04x}{int(inverted):04x}")
 
+    # every scan flip-flop sits on a chain
+    unchained = sorted(scan_flops - reached)
+    for name in unchained[:20]:
+        print(f"scan flip-flop on no chain: {name}")
+    if unchained:
+        print(f"{len(unchained)} scan flip-flops on no chain")
+        failures += 1
+
     if failures:
         print(f"{failures} chains fail")
         sys.exit(1)
+    print(f"{len(reached)} of {len(scan_flops)} scan flip-flops on the chains")
     with open(arguments.out, "w") as table:
         table.write("\n".join(rows) + "\n")
 
