@@ -35,6 +35,13 @@ foreach inst [$block getInsts] {
     dict set ::before_status   $name [$inst getPlacementStatus]
     dict set ::before_location $name [$inst getLocation]
 }
+set read_before {}
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && $net ne "NULL" && [llength [$net getITerms]]} {
+        dict set read_before [$bterm getName] 1
+    }
+}
 set ::before_pins {}
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
@@ -231,6 +238,54 @@ foreach bterm [$block getBTerms] {
         puts [format "chain %2d  %-6s %4d flops" $chain $domain $flops]
     }
 }
+
+# ---------------------------------------------------------------- input buffers
+# Every read input of 1.0 enters through a buffer. An input that the change
+# reads for the first time gets one too, put at the buffer of the port
+# before it in the bus, and repair sizes it for hold.
+proc is_buffer {iterm} {
+    regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]
+}
+
+set input_buffers 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    set port  [$bterm getName]
+    if {[llength $loads] == 0 || [dict exists $read_before $port]} continue
+    if {![regexp {^(\w+)\[(\d+)\]$} $port -> bus bit]} {
+        error "input $port has no buffer"
+    }
+
+    # place of the buffer of the bus's last buffered bit
+    set anchor NULL
+    for {set lower [expr {$bit - 1}]} {$lower >= 0 && $anchor eq "NULL"} {incr lower -1} {
+        set neighbour [$block findBTerm "${bus}\[$lower\]"]
+        set others [[$neighbour getNet] getITerms]
+        if {[llength $others] == 1 && [is_buffer [lindex $others 0]]} {
+            set anchor [[lindex $others 0] getInst]
+        }
+    }
+    if {$anchor eq "NULL"} {
+        error "no buffered neighbour of input $port"
+    }
+
+    set inside [odb::dbNet_create $block "${bus}_${bit}_buffered"]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $inside
+    }
+    set buffer [odb::dbInst_create $block [$db findMaster $::env(ECO_INPUT_BUFFER)] "input_${bus}_${bit}"]
+    $buffer setLocation {*}[$anchor getLocation]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $inside
+    incr input_buffers
+    puts "  input $port buffered by [$buffer getName]"
+}
+puts "change: $input_buffers input buffers"
 
 # ---------------------------------------------------------------- legal places
 # Every cell of 1.0 is locked, so only the new cells move into free sites.

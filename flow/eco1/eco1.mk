@@ -14,7 +14,7 @@ ECO1_FLOW     = $(ECO1_DIR)/flow
 ECO1_PATCHES  = eco/rtl.patch eco/model.patch eco/bench.patch
 ECO1_DESIGN   = $(ECO1_SRC)/design.json
 ECO1_RTL      = $(addprefix $(ECO1_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
-ECO1_SOURCES  = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/*.py tests/*.sv)) design.json
+ECO1_SOURCES  = $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv model/*.py tests/*.py tests/*.sv)) design.json pytest.ini
 
 # 1.0 results that the change starts from
 RELEASE_DB      = build/flow/eco/7_eco.odb
@@ -22,7 +22,8 @@ RELEASE_DEF     = build/flow/eco/7_eco.def
 RELEASE_NETLIST = build/flow/final/$(DESIGN).v
 RELEASE_GDS     = build/flow/final/$(DESIGN).gds
 
-.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-equivalence eco1-checks
+.PHONY: eco1-sources eco1-synth eco1 eco1-views eco1-equivalence $(addprefix eco1-,handoff liberty model-check chain-check \
+        hold-budget chain-hops hold-offset)
 
 # The rules below belong to the top make alone. The calls with BUILD set to
 # ECO1_FLOW see only the names above and the rules of 1.0.
@@ -37,7 +38,7 @@ $(ECO1_SOURCE_STAMP): FORCE
 $(ECO1_DESIGN): $(ECO1_SOURCE_STAMP)
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
-	cp -r rtl tb model tests design.json $(ECO1_SRC)/
+	cp -r rtl tb model tests design.json pytest.ini $(ECO1_SRC)/
 	rm -rf $(ECO1_SRC)/tests/cases
 	set -e; for patch in $(ECO1_PATCHES); do patch -d $(ECO1_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	cd $(ECO1_SRC) && $(PYTHON) tests/gen_cases.py
@@ -65,7 +66,8 @@ ECO1_TARGET  = $(ECO1_STAGE)/target.v
 ECO1_STAMP   = $(ECO1_STAGE)/inputs.sha256
 ECO1_FILES   = tools/stage.tcl tools/eco_netlist.tcl flow/eco1/eco.tcl flow/eco1/target.py flow/views.tcl flow/timing.tcl \
                flow/gds_merge.py constraints/shift.sdc
-ECO1_VARS    = $(LAYOUT_VERSION) $(CTS_CORNERS) $(HOLD_BUFFERS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) \
+ECO_INPUT_BUFFER = BUFx2_ASAP7_75t_L
+ECO1_VARS    = $(ECO_INPUT_BUFFER) $(LAYOUT_VERSION) $(CTS_CORNERS) $(HOLD_BUFFERS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) \
                $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) $(GDS_MACRO_CELLS) $(DONT_USE) $(SCAN_FABRIC_CHAIN) \
                $(SCAN_FABRIC_CLOCK) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
@@ -76,7 +78,7 @@ $(ECO1_DB): $(ECO1_STAMP) $(FAST_MACRO_LIBS)
 	$(PYTHON) flow/eco1/target.py --synth $(ECO1_SYNTH) --layout $(RELEASE_NETLIST) --out $(ECO1_TARGET) \
 	    | tee $(ECO1_STAGE)/target.txt
 	$(call run,$(ECO1_STAGE)/eco.log,env STAGE_DIR=$(ECO1_STAGE) INPUT_DB=$(RELEASE_DB) ECO_TARGET=$(ECO1_TARGET) \
-	    ECO_NETLIST_HOOK=tools/eco_netlist.tcl CORNERS="$(CTS_CORNERS)" $(call layout,flow/eco1/eco.tcl))
+	    ECO_NETLIST_HOOK=tools/eco_netlist.tcl ECO_INPUT_BUFFER=$(ECO_INPUT_BUFFER) CORNERS="$(CTS_CORNERS)" $(call layout,flow/eco1/eco.tcl))
 	$(call timing,$@,$(ECO1_STAGE),extracted)
 
 $(ECO1_GDS): $(ECO1_DB)
@@ -102,17 +104,30 @@ eco1: $(ECO1_FINAL_GDS)
 # for the stages of 1.0 under ECO1_FLOW.
 ECO1_MAKE = $(MAKE) BUILD=$(ECO1_FLOW) RTL_FILES="$(ECO1_RTL)" -o $(ECO1_DB) -o $(ECO1_GDS) -o $(ECO1_FINAL_GDS)
 
-eco1-views: $(ECO1_FINAL_GDS)
-	$(ECO1_MAKE) handoff
+ECO1_VIEW_TARGETS = handoff liberty model-check chain-check hold-budget chain-hops hold-offset
+
+eco1-views: eco1-handoff
+
+$(addprefix eco1-,$(ECO1_VIEW_TARGETS)): eco1-%: $(ECO1_FINAL_GDS)
+	$(ECO1_MAKE) $*
 
 # ---------------------------------------------------------------- equivalence with the 1.1 RTL
 ECO1_EQUIVALENCE = $(ECO1_DIR)/equivalence
 
-$(ECO1_EQUIVALENCE)/verdict.txt: RTL_FILES = $(ECO1_RTL)
-$(ECO1_EQUIVALENCE)/verdict.txt: $(ECO1_FINAL_GDS) $(EQUIVALENCE_FILES)
+# The reference alone takes the 1.1 RTL. A target-specific RTL_FILES on the
+# verdict would reach the 1.0 stages below it, which would then be rebuilt
+# from the 1.1 RTL.
+ECO1_REFERENCE = $(ECO1_EQUIVALENCE)/reference/reference.v
+
+$(ECO1_REFERENCE): RTL_FILES = $(ECO1_RTL)
+$(ECO1_REFERENCE): $(ECO1_DESIGN)
+	@mkdir -p $(dir $@)
+	$(call run,$(ECO1_EQUIVALENCE)/reference.log,$(call reference,$@))
+
+$(ECO1_EQUIVALENCE)/verdict.txt: $(ECO1_REFERENCE) $(ECO1_FINAL_GDS) $(EQUIVALENCE_FILES)
 	@rm -rf $@ $(ECO1_EQUIVALENCE)/inputs
 	@mkdir -p $(ECO1_EQUIVALENCE)/inputs
-	$(call run,$(ECO1_EQUIVALENCE)/reference.log,$(call reference,$(ECO1_EQUIVALENCE)/inputs/reference.v))
+	cp $(ECO1_REFERENCE) $(ECO1_REFERENCE).boxes $(ECO1_EQUIVALENCE)/inputs/
 	$(PYTHON) flow/remove_ports.py --netlist $(ECO1_NETLIST) --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) \
 	    --out $(ECO1_EQUIVALENCE)/inputs/netlist.v
 	cp -r $(ECO1_FLOW)/synth/stages $(ECO1_EQUIVALENCE)/inputs/stages
