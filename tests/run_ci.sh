@@ -39,6 +39,14 @@ step cases        python3 tests/gen_cases.py --check
 # ---------------------------------------------------------------- function
 step function     signoff run "$CONFIG" --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j "$THREADS"
 
+# ---------------------------------------------------------------- function of release 1.1
+# The patched copy of the sources, its model tests and its bench, mutants
+# and coverage under the ECO's own configuration.
+step eco1_sources  make eco1-sources
+step eco1_model    bash -c 'cd build/eco1/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
+step eco1_function signoff run signoff/mantella_fmu_eco1.toml --only lock,design,bench,mutants,coverage \
+                       --out build/signoff/ci-eco1-function -j "$THREADS"
+
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture
 step equivalence  make THREADS="$THREADS" equivalence

@@ -39,6 +39,7 @@ step() {
 }
 
 
+# ================================================================ release 1.0
 # ---------------------------------------------------------------- layout to GDS and hand-off views
 step flow          make THREADS="$THREADS" eco equivalence picture
 step handoff       make THREADS="$THREADS" handoff
@@ -87,6 +88,59 @@ step criteria      python3 tests/exit_criteria.py --report build/signoff/mantell
                        --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
                        --chain $FLOW/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/criteria.log"
+
+
+# ================================================================ release 1.1
+# The distance ceiling is made on the routed 1.0 database above. Its build
+# lies under build/eco1, and the same checks run on it with its own sign-off
+# configuration.
+ECO1=build/eco1/flow
+ECO1_CONFIG=signoff/mantella_fmu_eco1.toml
+ECO1_RTL=$(python3 -c 'import json; print(" ".join("build/eco1/src/" + name for name in json.load(open("design.json"))["files"]))')
+
+# ---------------------------------------------------------------- change, equivalence and views
+step eco1_flow         make THREADS="$THREADS" eco1 eco1-equivalence
+step eco1_handoff      make THREADS="$THREADS" eco1-handoff
+step eco1_removed      python3 flow/eco1/removed.py --netlist $FLOW/final/mantella_fmu.v --log $ECO1/eco/eco.log
+
+# ---------------------------------------------------------------- floorplan, clocks and threshold voltages
+step eco1_routed       python3 flow/check_floorplan.py --def $ECO1/final/mantella_fmu.def \
+                           --plan $FLOW/floorplan/floorplan.json --lefs $LEFS --stage routed
+step eco1_bumps        python3 flow/bump_sources.py --def $ECO1/final/mantella_fmu.def \
+                           --out signoff/mantella_fmu.bumps.toml --check
+step eco1_clocks       python3 flow/check_clocks.py --summary $ECO1/eco/timing/func_slow_summary.txt \
+                           --clock clk hclk --max-insertion 350 --max-skew 80
+step eco1_slvt         python3 flow/cell_report.py --def $ECO1/final/mantella_fmu.def --lefs $LEFS --slvt-max 32
+
+# ---------------------------------------------------------------- simulations of the changed netlist
+step eco1_xcheck       make THREADS="$THREADS" xcheck XCHECK_RTL="$ECO1_RTL" \
+                           XCHECK_NETLIST=$ECO1/final/mantella_fmu.v CHECK_DIR=build/eco1/checks-routed
+step eco1_scan_shift   make THREADS="$THREADS" scan-shift SCAN_NETLIST=$ECO1/final/mantella_fmu.v \
+                           SCAN_STITCH=$ECO1/eco/stitch.txt CHECK_DIR=build/eco1/checks-routed
+
+# ---------------------------------------------------------------- abutment, models and analyses
+step eco1_twins        python3 flow/check_twins.py --lef $ECO1/handoff/mantella_fmu.lef --macro mantella_fmu
+step eco1_models       make -k THREADS="$THREADS" eco1-model-check
+step eco1_chain        make THREADS="$THREADS" eco1-chain-check
+step eco1_hold_budget  make THREADS="$THREADS" eco1-hold-budget
+step eco1_chain_hops   make THREADS="$THREADS" eco1-chain-hops
+
+# ---------------------------------------------------------------- sign-off of 1.1
+eco1_signoff() {
+    signoff run "$ECO1_CONFIG" --out build/signoff/mantella_fmu_eco1 -j "$SIGNOFF_THREADS" || return 1
+    [ "$(python3 -c 'import json; print(json.load(open("build/signoff/mantella_fmu_eco1/report.json"))["verdict"])')" = PASS ]
+}
+step eco1_signoff      eco1_signoff
+grep -E '^SIGNOFF ' "$LOGS/eco1_signoff.log" | tail -n 1
+step eco1_hold_offset  make THREADS="$THREADS" eco1-hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu_eco1
+
+# ---------------------------------------------------------------- exit criteria of 1.1
+MODELS=$ECO1/views/model_check
+step eco1_criteria     python3 tests/exit_criteria.py --report build/signoff/mantella_fmu_eco1/report.json \
+                           --twins "$LOGS/eco1_twins.log" \
+                           --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
+                           --chain $ECO1/views/chain_check/{ss,ff}_verdict.txt
+cat "$LOGS/eco1_criteria.log"
 
 echo
 if [ "$failed" -ne 0 ]; then
