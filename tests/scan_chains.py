@@ -12,14 +12,22 @@ INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 PIN      = re.compile(r"\.(\w+)\(\s*(\\\S+|[^()\s]+)\s*\)")
 STITCH   = re.compile(r"^chain\s+(\d+)\s+(\w+)\s+(\d+) flops", re.M)
 
+# Full scan: every flip-flop but the reset synchronizers' is a scan
+# flip-flop (Mantella-FMU Design Specification, Section 11).
+PLAIN_FLOP     = re.compile(r"^(DFF|DHL|DLL)")
+RESET_SYNC     = re.compile(r"^\\?u_\w*reset\w*\.stages\[\d+\]")
+
 
 def read_netlist(path):
     loads = {}
     scan_flops = set()
+    plain_flops = []
     with open(path) as netlist:
         text = netlist.read()
     for master, name, body in INSTANCE.findall(text):
         pins = dict(PIN.findall(body))
+        if PLAIN_FLOP.match(master) and not RESET_SYNC.match(name.strip()):
+            plain_flops.append(name.strip())
         if master.startswith("SDF"):
             scan_flops.add(name.strip())
             output = "QN" if "QN" in pins else "Q"
@@ -33,7 +41,7 @@ def read_netlist(path):
         source, sink, flops, inverts = step
         if source in pins and sink in pins:
             loads.setdefault(pins[source], []).append((pins[sink], flops, inverts, name.strip()))
-    return loads, scan_flops
+    return loads, scan_flops, plain_flops
 
 
 # Depth-first from the scan input, since a flop's output also feeds buffers
@@ -70,7 +78,7 @@ def main():
 
     with open(arguments.stitch_log) as log:
         stitched = {int(chain): int(length) for chain, _, length in STITCH.findall(log.read())}
-    loads, scan_flops = read_netlist(arguments.netlist)
+    loads, scan_flops, plain_flops = read_netlist(arguments.netlist)
     reached = set()
 
     # table rows
@@ -100,8 +108,15 @@ def main():
         print(f"{len(unchained)} scan flip-flops on no chain")
         failures += 1
 
+    # and no other flip-flop or latch is left out of scan
+    for name in plain_flops[:20]:
+        print(f"flip-flop or latch outside scan: {name}")
+    if plain_flops:
+        print(f"{len(plain_flops)} flip-flops or latches outside scan, reset synchronizers apart")
+        failures += 1
+
     if failures:
-        print(f"{failures} chains fail")
+        print(f"{failures} failures in the chain table")
         sys.exit(1)
     print(f"{len(reached)} of {len(scan_flops)} scan flip-flops on the chains")
     with open(arguments.out, "w") as table:
