@@ -199,3 +199,109 @@ named by their ``test`` argument.
      - Keypoints are numbered by arrival, and a dropped keypoint below 512
        keeps its number and is stored invalid.
      - bench test=frames
+
+2 Release 1.1 change
+====================
+
+The release 1.1 change, the distance ceiling ``DIST_MAX``, was reviewed
+against the 1.0 design before any ECO script was written, by working the
+listed cases through its RTL change, the testbench, scan, the sign-off
+configuration and the hand-off views. Its findings continue the numbering of
+Section 1 and are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 23
+     - The register test wrote 0x034 as an unmapped address and expected
+       zero, and 1.1 reads 0x003FFFFF. The reference model had no ceiling
+       and the 16-word frame row of the cases had no free word, so no run
+       set ``DIST_MAX`` below a landmark's d1 and the compare's mutants
+       survived.
+     - high
+     - The model, the cases and the testbench are patched with the RTL. The
+       model's final pass applies the ceiling, the frame row carries
+       ``DIST_MAX``, and the register test checks its reset value, width,
+       reserved bits and a 22-bit pattern and takes 0x03C as unmapped.
+     - bench test=registers, bench test=frames (ceiling cases),
+       bench test=core_reset, bench test=fabric_reset
+   * - 24
+     - The 50 new registers put in as plain flip-flops left every chain at
+       its 1.0 length, so the scan shift simulation and the equivalence
+       check in functional mode still passed without full scan.
+     - medium
+     - Each new register is a scan flip-flop stitched into the chain of its
+       nearest scan flip-flop on its own clock, the six bridge bits into
+       chain 15 (Mantella-FMU Design Specification, Section 11).
+     - the chain table of ``make scan-shift`` on the ECO netlist, which
+       fails on a flip-flop left out of scan and on a scan flip-flop on no
+       chain, and the shift simulation of every chain
+   * - 25
+     - Bridge flip-flops added under names of the ECO's own were outside
+       the qualified crossing entry of ``u_bridge.reg_wdata``, so six
+       ``hclk`` to ``clk`` paths into ``dist_max[21:16]`` were unlisted.
+     - medium
+     - The added flip-flops take the names that synthesis of the patched RTL
+       gives them, and ``dist_max`` stands near the other ``u_ctrl``
+       registers so that the new crossing paths meet the 937.5 ps maximum
+       delay.
+     - sign-off crossings of the ECO configuration
+   * - 26
+     - With ``DIST_MAX`` = 1000 and one landmark whose only candidate lies
+       at d1 = 5000, the 1.0 text of the Mantella-FMU Interface
+       Specification, Sections 3.3, 4.1 and 5.3, predicted a pair record
+       that 1.1 does not send. ``DIST_MAX`` was missing from the registers
+       copied at Load entry, and 0x034 read as unmapped.
+     - medium
+     - The ceiling is stated once in Section 5.4 of that document and
+       referred to from Sections 3.3 and 4.1, with ``DIST_MAX`` added to
+       Sections 4.1, 6.1, 6.2 and 7. The Mantella-FMU Design Specification
+       adds it to Sections 2.1, 4.5 and 11.
+     - bench test=frames (ceiling cases, generated from the model)
+   * - 27
+     - A copy of the 1.0 sign-off configuration allowed ``hwdata[16]`` to
+       ``hwdata[31]`` as unread, so a patch that left the bridge at 16 bits
+       still passed the structure check. A frozen table that keeps the
+       logic, netlist or clock tree fails by construction, because 50
+       registers are added.
+     - low
+     - The ECO configuration keeps the 1.0 limits and allows only
+       ``htrans[0]`` and ``hwdata[31:22]`` as unread. Its frozen table keeps
+       the ports, pins, pin order, outline and cell places of 1.0.
+     - sign-off structure of the ECO configuration, bench test=registers
+   * - 28
+     - A ``DIST_MAX`` write during an abort whose access lands in the cycle
+       of the Load entry that ends the drain misses the copy, so the
+       restarted frame runs with the old ceiling. ``GRID``, ``GATE_THR`` and
+       ``RATIO`` behave the same in 1.0.
+     - low
+     - None in the RTL, because the clock crossing decides the cycle. The
+       Mantella-FMU Interface Specification, Section 7, gives both outcomes
+       and asks for a value meant for the restarted frame to be written
+       before the abort.
+     - No test. No run places a ``DIST_MAX`` write in the cycle of the
+       Load entry that ends an abort; the bench checks writes in Match and
+       Final and during a frame, and the outcome is left free by the
+       interface specification.
+   * - 29
+     - In 1.0 ``hwdata[21:16]`` drive no cell and the Liberty models carry
+       no arcs for them, so a top using the 1.0 models would never time
+       them against the 1.25 ns AHB-Lite budget.
+     - low
+     - The views and the Liberty models are built from the ECO database and
+       checked against the routed macro's own timing.
+     - ``make model-check`` on the ECO views
+
+The cases worked with no fault were the crossing of the 22-bit write word,
+the read path, the netlist terms of the read data and of ``check_pass``, the
+timing of the compare in the final pass pipeline, the balance of records and
+counters, landmarks above the ceiling and those sharing their keypoint,
+landmarks with one or no candidate, ``DIST_MAX`` at 0 and at 0x3FFFFF,
+aborts in Load and Match, writes in Match, Final and Done and before the
+enable, both resets and the four-state check.

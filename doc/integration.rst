@@ -257,3 +257,16 @@ six models were built and checked in runs r09 and r10 (Section 5). The shift-mod
 models differ from the functional ones in the resets, which have no arcs in
 shift mode. Neither mode gives ``scan_en`` or ``test_mode`` an arc, because
 both modes hold them constant.
+
+8 Release 1.1
+=============
+
+Release 1.1 adds the distance ceiling register ``DIST_MAX`` to the register
+map (Mantella-FMU Interface Specification, Section 6.1), and at its reset
+value the macro behaves as release 1.0. The change is an ECO on the routed
+release 1.0, so the ports, pins, pin order, outline and LEF abstract are
+unchanged and the top keeps its floorplan and wiring. The write data bits
+``hwdata[21:16]``, which release 1.0 leaves unread, are read in release 1.1,
+so the Liberty models gain timing arcs on them and the inputs read by no
+cell fall from 17 to 11. The hand-off views of Section 7 are rebuilt from the
+ECO database of release 1.1.

@@ -16,6 +16,9 @@ configuration port runs on the fabric clock ``hclk`` (2.5 ns), which is
 asynchronous to ``clk``. This document defines every port, record, register
 and access rule that can be observed from outside the macro. A testbench
 written from this document alone must be able to predict every output.
+From release 1.1 on, the register ``DIST_MAX`` sets a ceiling on the distance
+of a pair record (Section 5.4). At its reset value the macro behaves as
+release 1.0.
 
 Bit fields are written ``[msb:lsb]``. Fixed-point formats are written Qm.n,
 where m counts the integer bits without the sign bit, so a signed Qm.n value
@@ -153,9 +156,9 @@ malformed. It takes no landmark number and is counted in ``LM_COUNT`` and
 ------------------
 
 Each frame's result stream holds one pair record for every mutual-nearest
-pair, in landmark order, followed by exactly one terminator record. A frame
-with no pair sends the terminator alone. The fields are given in the
-following table.
+pair whose distance is at most ``DIST_MAX`` (Section 5.4), in landmark order,
+followed by exactly one terminator record. A frame with no pair sends the
+terminator alone. The fields are given in the following table.
 
 =========  =========  ====================================================
 Bits       Field      Pair record / terminator
@@ -201,8 +204,9 @@ Match
 
 Final
    Each landmark's result is read in landmark order. A landmark that passed
-   the ratio test and is also the best landmark of its best keypoint sends a
-   pair record. The terminator follows the last landmark.
+   the ratio test, is the best landmark of its best keypoint and has a best
+   distance of at most ``DIST_MAX`` sends a pair record. The terminator
+   follows the last landmark.
 
 Done
    When the terminator has been accepted, ``STATUS.FRAME_DONE`` is set and
@@ -211,9 +215,9 @@ Done
    frame.
 
 Load is entered when ``CTRL.ENABLE`` is set, after Done, and after an abort.
-On entry the counters are cleared and ``GRID``, ``GATE_THR`` and ``RATIO``
-are copied into the engine, so a write to them during a frame takes effect
-with the next frame.
+On entry the counters are cleared and the configuration registers ``GRID``,
+``GATE_THR``, ``RATIO`` and ``DIST_MAX`` are copied into the engine, so a
+write to them during a frame takes effect with the next frame.
 
 4.2 Landmark chain
 ------------------
@@ -291,6 +295,17 @@ updates the table, including those of a landmark that fails the ratio test. A la
 landmark passed the ratio test and its best keypoint's entry names that
 landmark at the end of Match.
 
+5.4 Distance ceiling
+--------------------
+
+A mutual pair sends a pair record only when the landmark's best distance d1
+is not greater than ``DIST_MAX``, so a distance equal to the ceiling passes.
+``MATCH_COUNT`` and the terminator's keypoint field count the records sent.
+The ceiling does not act on the conflict table, which every candidate updates
+as in Section 5.3. The largest distance is 64 x 255^2 = 4,161,600 (0x3F8040),
+so at the reset value 0x3FFFFF, or at any value of at least 0x3F8040, the
+result stream is that of release 1.0.
+
 6 Registers
 ===========
 
@@ -317,6 +332,7 @@ Offset   Name         Access  Reset     Fields
 0x028    LM_DROPPED   RO      0         [19:0] landmarks discarded in the frame
 0x02C    CAND_COUNT   RO      0         [19:0] candidates in the frame
 0x030    MATCH_COUNT  RO      0         [19:0] pair records sent in the frame
+0x034    DIST_MAX     RW      3FFFFF    [21:0] ceiling on the best distance d1
 =======  ===========  ======  ========  ==============================================
 
 Counters saturate at 0xFFFFF. ``LM_COUNT`` counts every own landmark record
@@ -340,6 +356,9 @@ there. It follows within five ``hclk`` cycles of the terminator's handshake
 or of the write that changes either bit, and it is low while the fabric side
 is in reset.
 
+``DIST_MAX`` takes any value from 0 to 0x3FFFFF. A frame uses the value
+copied at its Load entry (Section 4.1).
+
 6.3 Bus rules
 -------------
 
@@ -361,8 +380,11 @@ Case                                            Outcome
 ==============================================  =================================================
 Counter read while the engine updates it        Either the old or the new value; the order is free
 ``FRAME_DONE`` cleared while the frame runs     No effect; the bit is set only in Done
-``GRID``, ``GATE_THR``, ``RATIO`` written       Take effect at the next Load
-during a frame
+Configuration register written during a frame   Takes effect at the next Load (Section 4.1)
+Configuration register written during an abort  Takes effect at the Load that ends the abort or
+                                                at the one after; the order is free. A value
+                                                for the restarted frame must be written before
+                                                the abort
 ``INSTANCE`` written while enabled              Ignored
 Abort written in Final or Done                  Ignored; the frame completes
 Own landmark beats during Load                  Held in the slots and matched in Match
