@@ -17,3 +17,21 @@ mantella_fmu,setup_slack_ns,0.030296
 mantella_fmu,synth_cells,29990
 mantella_fmu,timed_endpoints,36666
 mantella_fmu,wire_length_um,410570
+mantella_fmu_eco1,bench_lane_cycles_per_candidate,65.82
+mantella_fmu_eco1,bench_lane_cycles_per_candidate_bound,66.2
+mantella_fmu_eco1,bench_match_end_ns,10131.1
+mantella_fmu_eco1,bench_match_start_ns,3738.3
+mantella_fmu_eco1,bench_typical_lane_cycles_per_candidate,132.76
+mantella_fmu_eco1,cell_area_um2,5930.56
+mantella_fmu_eco1,core_area_um2,38070.9
+mantella_fmu_eco1,die_area_um2,38970.7
+mantella_fmu_eco1,excepted_endpoints,732
+mantella_fmu_eco1,exceptions,14
+mantella_fmu_eco1,hold_slack_ns,0.00356
+mantella_fmu_eco1,max_delays_ns,0.9375
+mantella_fmu_eco1,period_ns,0.9375
+mantella_fmu_eco1,power_mw,50.5542
+mantella_fmu_eco1,setup_slack_ns,0.031493
+mantella_fmu_eco1,synth_cells,30572
+mantella_fmu_eco1,timed_endpoints,36866
+mantella_fmu_eco1,wire_length_um,417189
