@@ -239,9 +239,10 @@ Section 1 and are listed in the following table.
      - Each new register is a scan flip-flop stitched into the chain of its
        nearest scan flip-flop on its own clock, the six bridge bits into
        chain 15 (Mantella-FMU Design Specification, Section 11).
-     - the chain table of ``make scan-shift`` on the ECO netlist, which
-       fails on a flip-flop left out of scan and on a scan flip-flop on no
-       chain, and the shift simulation of every chain
+     - the routed floorplan check's count of plain flip-flops, the chain
+       table of ``make scan-shift`` on the ECO netlist, which fails on a
+       flip-flop left out of scan and on a scan flip-flop on no chain, and
+       the shift simulation of every chain (run r11)
    * - 25
      - Bridge flip-flops added under names of the ECO's own were outside
        the qualified crossing entry of ``u_bridge.reg_wdata``, so six

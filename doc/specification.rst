@@ -1181,13 +1181,13 @@ following table. The 54 cells removed in run r11 are all read-data
 multiplexer gates that feed ``u_ctrl.reg_rdata``, as ``flow/eco1/removed.py``
 lists them. The ``check_pass`` next-state gate of 1.0 stayed in place, with the
 compare's result on two of its inputs. Run r11 changed the pins of 550
-nets, and the sign-off command counted 633 nets rerouted.
+nets, and the sign-off command counted 625 nets rerouted.
 
 ==================  ========  ==============  ======
 Figure              Estimate  Sign-off bound  r11
 ==================  ========  ==============  ======
 Cells added         268       536             303
 Cells removed       46        92              54
-Nets rerouted       536       1,072           633
+Nets rerouted       536       1,072           625
 Cells of 1.0 moved  0         0               0
 ==================  ========  ==============  ======

@@ -27,14 +27,18 @@ r07    frozen outline               sign-off         +36.9     0.0       +2.46  
 r08    hold cells at their cause    sign-off         +36.2     0.0       +4.39   n/a       0      5909
 r09    SRAM clock at early edge     sign-off         +30.3     0.0       +3.80   1         0      5894
 r10    release 1.0, clean checkout  sign-off         +30.3     0.0       +3.80   1         0      5894
+r11    release 1.1, ECO on 1.0      sign-off         +31.5     0.0       +3.56   n/a       0      5931
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
 :doc:`r03_gate_turnaround`, :doc:`r04_first_route`,
 :doc:`r05_first_signoff`, :doc:`r06_hold_margin`, which was reverted,
-:doc:`r07_frozen_outline`, :doc:`r08_hold_cells`, :doc:`r09_sram_clock` and
-:doc:`r10_release`. The rows r05 and r07 to r10 give the sign-off command's own figures for the
-functional mode and its DRC marker count. The overflow of r07, r09 and r10 is
+:doc:`r07_frozen_outline`, :doc:`r08_hold_cells`, :doc:`r09_sram_clock`,
+:doc:`r10_release` and :doc:`r11_distance_ceiling`. The rows r05 and r07 to
+r11 give the sign-off command's own figures for the functional mode and its
+DRC marker count. Row r11 is the ECO database of release 1.1, whose changed
+nets were routed incrementally, with no global-route overflow report of the
+whole design. The overflow of r07, r09 and r10 is
 that of global routing, which detailed routing resolved, and the global
 route's log of r08 was not kept. The file
 ``signoff.csv`` holds the figures of the latest whole sign-off run, written

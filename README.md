@@ -10,6 +10,41 @@ array, applies the ratio test and sends only mutual-nearest pairs.
 
 ![Routed design](runs/images/r09_route.png)
 
+## Release 1.1
+
+Release 1.1 adds the distance ceiling register `DIST_MAX` (offset 0x034,
+bits [21:0], reset 0x3FFFFF): a mutual pair is sent only when its best
+distance is at most the ceiling, and at the reset value the macro sends
+what release 1.0 sends (interface specification, Section 5.4). It is made as
+a functional ECO on the routed database of release 1.0: the RTL, model and
+testbench changes are the patches in `eco/`, which make applies to a copy of
+the frozen sources, and the change is the stage `make eco1` on the 1.0
+database (specification, Section 14). Ports, pins, pin order, outline and
+the place of every 1.0 cell are unchanged; 303 cells were added and 54
+read-data gates removed, within the bounds of twice the estimate. Its
+figures come from run r11, one `make signoff` on a clean checkout that
+built 1.0 and then the ECO, with the sign-off configuration of each:
+both end in **SIGNOFF PASS** in both modes at SS, TT and FF, and all 23 exit
+criteria of the 1.1 build are met, as are those of 1.0. The run with the
+release bars on the 1.1 build also ends in SIGNOFF PASS. The design is
+signed off at release 1.1 (record r11, commit `06a6057` for the layout
+inputs).
+
+![ECO cells of release 1.1 in red](runs/images/r11_eco.png)
+
+Open or weaker than planned in release 1.1, none of which fails a check:
+
+- The three surviving mutants of release 1.0, listed in `signoff/pending`;
+  no mutant of the change survives.
+- The scan input of `u_tracker.read_kp[1]` ends at +5.9 ps of hold at FF
+  in the flow, under the ECO hold margin of 7 ps, and at +5.87 ps at
+  sign-off. Its data path is unchanged, but 20 of the new flip-flops went on
+  its clock leaf, doubling the leaf's load, and repair held to the changed
+  nets can't mend it (record r11, Section 4).
+- No test places a `DIST_MAX` write in the cycle of the Load entry that ends
+  an abort; the interface specification leaves that outcome free (design
+  review, row 28).
+
 ## Release 1.0
 
 Release 1.0 is the frozen RTL (L = 32) on the outline fixed at RTL freeze,
@@ -21,7 +56,8 @@ sign-off run on that one build. The whole sign-off run ends in
 **SIGNOFF PASS**, and all 23 exit criteria of the build are met. The run with
 the release bars (`signoff run signoff/mantella_fmu.toml --release`) on the
 same build also ends in SIGNOFF PASS. The design is signed off at release
-1.0 (record r10).
+1.0 (record r10), and `make signoff` still rebuilds it and gives SIGNOFF PASS
+for its configuration `signoff/mantella_fmu.toml` (run r11).
 
 Closed in this release:
 
@@ -55,28 +91,29 @@ the 53% for which the outline was sized.
 
 ## Targets
 
-The following table compares the specification's targets with the release's
-measured results, all from run r10 (see [runs/runs.rst](runs/runs.rst)).
-Figures at the SRAM pins rest on abstract models with a typical view only and
-are estimates.
+The following table compares the specification's targets with the measured
+results of release 1.1 (run r11) and release 1.0 (run r10); see
+[runs/runs.rst](runs/runs.rst). Figures at the SRAM pins rest on abstract
+models with a typical view only and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Release 1.1 (r11) | Release 1.0 (r10) |
 |---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +30.3 ps, sign-off STA | r10 |
-| Hold | at SS and FF | +18.7 ps at SS, +3.80 ps at FF | r10 |
-| Scan shift mode | 100 MHz | setup +325.9 ps, hold as functional | r10 |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.3 to 260.7 ps, 41.4 ps, registers and SRAM pins | r10 |
-| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **34,819** routed (29,990 synthesized) | r10 |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | r10 |
-| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 51.8% routed | r10 |
-| SLVT share | at most 32% of cells | 6.2% | r10 |
-| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | r10 |
-| DRC and LVS | clean | clean, SRAM cells as placeholders | r10 |
-| Power | workload at TT | 50.5 mW (estimate, SRAM power assumed) | r10 |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | r10 |
-| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models | r10 |
-| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +350 ps, hold +134 / +64 ps | r10 |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | r10 |
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +31.5 ps, sign-off STA | +30.3 ps |
+| Hold | at SS and FF | +18.6 ps at SS, +3.56 ps at FF | +18.7 ps, +3.80 ps |
+| Scan shift mode | 100 MHz | setup +274.8 ps, hold as functional | setup +325.9 ps |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.3 to 260.7 ps, 41.4 ps |
+| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **35,068** routed (30,572 synthesized) | 34,819 (29,990) |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | 65.82 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 51.9% routed | same outline, 51.8% |
+| SLVT share | at most 32% of cells | 6.2% | 6.2% |
+| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% |
+| DRC and LVS | clean | clean, SRAM cells as placeholders | clean |
+| Power | workload at TT | 50.6 mW (estimate, SRAM power assumed) | 50.5 mW |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models, `hwdata[21:16]` arcs included | within 0.72 ps |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +350 ps, hold +134 / +64 ps | same |
+| ECO of 1.1 | no 1.0 cell moved; added, removed and rerouted within twice the estimate | 0 moved; 303 added (bound 536), 54 removed (92), 625 nets rerouted (1,072) | n/a |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
 
 ## Use
 
@@ -89,21 +126,28 @@ global placement with the equivalence check, the floorplan check, the
 four-state reset check, the scan shift check, the chain twin check on two
 abutted copies of the LEF, and the early sign-off run on the placed DEF.
 `make all` runs the flow alone, and `make bench` the testbench in Verilator.
-`make signoff` rebuilds the layout from the RTL to GDS with the ECO, writes
-the hand-off views (`make handoff`), runs the project's own checks on the
-routed views, the whole sign-off run, which passes only on SIGNOFF PASS, and
-the hold, chain and exit-criteria reports of the same build. It runs outside
-CI and took 21 minutes on a clean checkout (r10), and `make ci` about 7.
+`make signoff` rebuilds the layout of release 1.0 from the RTL to GDS with
+the ECO, writes the hand-off views (`make handoff`), runs the project's own
+checks on the routed views, the whole sign-off run, which passes only on
+SIGNOFF PASS, and the hold, chain and exit-criteria reports of the same
+build. It then does the same for release 1.1: the patched sources
+(`make eco1-sources`), the ECO stage on the 1.0 database (`make eco1`), its
+equivalence check, hand-off views (`make eco1-handoff`), checks and models,
+and the sign-off run of `signoff/mantella_fmu_eco1.toml`. It runs outside CI
+and took 43 minutes on a clean checkout (r11). `make ci` also runs the
+function checks of release 1.1 (the patched model tests, bench, mutants and
+coverage) and took about 11 minutes.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
-| `rtl/` | SystemVerilog of the macro |
+| `rtl/` | SystemVerilog of the macro, as frozen at release 1.0 |
+| `eco/` | patches of release 1.1 to the RTL, model, testbench and cases |
 | `tb/` | testbench and simulation models of the macros and the clock gate |
 | `model/` | bit-exact reference model |
 | `tests/` | model tests, case generator and generated case files |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, pin, power grid, placement and scan scripts |
+| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1 |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run table and run records |
