@@ -12,7 +12,7 @@ SHELL       := /bin/bash
 BUILD       ?= build/flow
 PYTHON      ?= python3
 
-.PHONY: ci all synth floorplan place cts route finish gds eco equivalence picture check handoff signoff clean clean-synth \
+.PHONY: ci all synth floorplan place cts route finish gds eco equivalence picture check handoff signoff signoff-all clean clean-synth \
         clean-floorplan clean-place clean-cts clean-route clean-finish clean-eco clean-equivalence FORCE
 .DELETE_ON_ERROR:
 
@@ -301,10 +301,15 @@ handoff: $(HANDOFF_LEF) liberty flow/handoff_tables.py
 	@ls -l $(HANDOFF_DIR)
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds the layout from the RTL, writes the hand-off views, runs the
-# project's own checks on the routed views and then the whole sign-off run.
+# Rebuilds releases 1.0, 1.1 and 1.2 from the RTL, writes the hand-off
+# views, runs the project's own checks on the routed views and then the
+# whole sign-off run of 1.2. signoff-all does the same for 1.0 and 1.1, as
+# a release does.
 signoff:
 	THREADS=$(THREADS) tests/run_signoff.sh
+
+signoff-all:
+	THREADS=$(THREADS) tests/run_signoff.sh --all
 
 # ---------------------------------------------------------------- cleaning
 # Removing a stage's folder reruns that stage. The stages after it rerun
@@ -334,3 +339,4 @@ include flow/models.mk
 include flow/analysis.mk
 include tools/checks.mk
 include flow/eco1/eco1.mk
+include flow/base2/base2.mk

@@ -1,0 +1,111 @@
+#!/usr/bin/env python3
+# ============================================================================
+# spare_coverage.py
+# Distance from every standard cell to each spare type
+# ============================================================================
+
+import argparse
+import re
+import sys
+
+import numpy
+
+COMPONENT = re.compile(r"^\s*-\s+(\S+)\s+(\S+)\s+(?:\+\s+(?:SOURCE|WEIGHT)\s+\S+\s+)*\+\s+(?:PLACED|FIXED|LOCKED|FIRM)"
+                       r"\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", re.M)
+MACRO     = re.compile(r"^MACRO\s+(\S+)(.*?)^END\s+\1", re.M | re.S)
+SIZE      = re.compile(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
+CLASS     = re.compile(r"^\s*CLASS\s+([^;]+);", re.M)
+UNITS     = re.compile(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
+
+LOGIC_CLASSES = ("CORE",)
+
+
+def read_masters(lef_files):
+    masters = {}
+    for path in lef_files:
+        for name, body in MACRO.findall(open(path).read()):
+            size = SIZE.search(body)
+            kind = CLASS.search(body)
+            masters[name] = {
+                "size": (float(size.group(1)), float(size.group(2))) if size else (0.0, 0.0),
+                "class": " ".join(kind.group(1).split()) if kind else "",
+            }
+    return masters
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lefs", nargs="+", required=True)
+    parser.add_argument("--types", nargs="+", required=True, help="spare cell masters")
+    parser.add_argument("--prefix", default="spare_")
+    parser.add_argument("--skip", default="", help="masters left out, a regular expression")
+    parser.add_argument("--distance", type=float, required=True, help="largest distance in um, Manhattan")
+    parser.add_argument("--type-distance", nargs="*", default=[], metavar="MASTER=UM",
+                        help="a largest distance of its own for a spare type")
+    arguments = parser.parse_args()
+
+    masters = read_masters(arguments.lefs)
+    text = open(arguments.def_file).read()
+    units_match = UNITS.search(text)
+    if not units_match:
+        sys.exit(f"{arguments.def_file}: no UNITS line")
+    units = int(units_match.group(1))
+
+    cells = []
+    names = []
+    spares = {master: [] for master in arguments.types}
+    unknown = set()
+    for name, master, x, y, orient in COMPONENT.findall(text):
+        if master not in masters:
+            unknown.add(master)
+            continue
+        width, height = masters[master]["size"]
+        centre = (int(x) / units + width / 2, int(y) / units + height / 2)
+        if name.replace("\\", "").startswith(arguments.prefix):
+            if master in spares:
+                spares[master].append(centre)
+            continue
+        if arguments.skip and re.match(arguments.skip, master):
+            continue
+        if masters[master]["class"] in LOGIC_CLASSES:
+            cells.append(centre)
+            names.append(name)
+    if unknown:
+        sys.exit(f"masters without a LEF: {' '.join(sorted(unknown))}")
+    if not cells:
+        sys.exit(f"{arguments.def_file}: no standard cells found")
+
+    limits = {master: arguments.distance for master in arguments.types}
+    for entry in arguments.type_distance:
+        master, _, value = entry.partition("=")
+        if master not in limits:
+            sys.exit(f"--type-distance names {master}, which is not among the spare types")
+        limits[master] = float(value)
+
+    points = numpy.array(cells)
+    failed = False
+    print(f"{len(cells)} standard cells")
+    print(f"{'spare type':<26} {'count':>5} {'limit um':>9} {'worst um':>9} {'mean um':>8} {'over':>6}  worst cell")
+    for master in arguments.types:
+        limit = limits[master]
+        found = spares[master]
+        if not found:
+            print(f"{master:<26} {0:>5} {limit:>9.1f} {'-':>9} {'-':>8} {'-':>6}  no spare of this type")
+            failed = True
+            continue
+        places = numpy.array(found)
+        nearest = numpy.full(len(points), numpy.inf)
+        for place in places:
+            nearest = numpy.minimum(nearest, numpy.abs(points - place).sum(axis=1))
+        worst = int(nearest.argmax())
+        over = int((nearest > limit).sum())
+        failed |= over > 0
+        print(f"{master:<26} {len(found):>5} {limit:>9.1f} {nearest[worst]:>9.1f} {nearest.mean():>8.1f} {over:>6}  {names[worst]}")
+
+    print("spare coverage:", "FAIL" if failed else "pass")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
