@@ -8,6 +8,14 @@ cd "$(dirname "$0")/.."
 
 THREADS="${THREADS:-8}"
 SIGNOFF_THREADS="${SIGNOFF_THREADS:-12}"
+
+# Release 1.2 is built on 1.1 and 1.1 on 1.0, so every run builds all
+# three. Only 1.2 is signed off, with its exit criteria, unless --all asks
+# for the checks and sign-off of 1.0 and 1.1 too.
+ALL=0
+if [ "${1:-}" = "--all" ]; then
+    ALL=1
+fi
 CONFIG=signoff/mantella_fmu.toml
 FLOW=build/flow
 LOGS=build/signoff-steps
@@ -42,6 +50,7 @@ step() {
 # ================================================================ release 1.0
 # ---------------------------------------------------------------- layout to GDS and hand-off views
 step flow          make THREADS="$THREADS" eco equivalence picture
+if [ "$ALL" -eq 1 ]; then
 step handoff       make THREADS="$THREADS" handoff
 
 # ---------------------------------------------------------------- floorplan and outline
@@ -88,6 +97,7 @@ step criteria      python3 tests/exit_criteria.py --report build/signoff/mantell
                        --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
                        --chain $FLOW/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/criteria.log"
+fi
 
 
 # ================================================================ release 1.1
@@ -100,6 +110,7 @@ ECO1_RTL=$(python3 -c 'import json; print(" ".join("build/eco1/src/" + name for 
 
 # ---------------------------------------------------------------- change, equivalence and views
 step eco1_flow         make THREADS="$THREADS" eco1 eco1-equivalence
+if [ "$ALL" -eq 1 ]; then
 step eco1_handoff      make THREADS="$THREADS" eco1-handoff
 step eco1_removed      python3 flow/eco1/removed.py --netlist $FLOW/final/mantella_fmu.v --log $ECO1/eco/eco.log
 
@@ -141,6 +152,59 @@ step eco1_criteria     python3 tests/exit_criteria.py --report build/signoff/man
                            --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
                            --chain $ECO1/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/eco1_criteria.log"
+fi
+
+
+# ================================================================ release 1.2
+# Spares, decap and the clock leaf are made on the routed 1.1 database
+# above. The build lies under build/base2 and is signed off with its own
+# configuration, against the synthesis of the 1.1 RTL.
+BASE2=build/base2/flow
+BASE2_CONFIG=signoff/mantella_fmu_base2.toml
+
+# ---------------------------------------------------------------- change, equivalence and views
+step base2_flow        make THREADS="$THREADS" base2 base2-equivalence
+step base2_coverage    make THREADS="$THREADS" base2-coverage
+step base2_handoff     make THREADS="$THREADS" base2-handoff base2-views
+
+# ---------------------------------------------------------------- floorplan, clocks and threshold voltages
+step base2_routed      python3 flow/check_floorplan.py --def $BASE2/final/mantella_fmu.def \
+                           --plan $FLOW/floorplan/floorplan.json --lefs $LEFS --stage routed
+step base2_bumps       python3 flow/bump_sources.py --def $BASE2/final/mantella_fmu.def \
+                           --out signoff/mantella_fmu.bumps.toml --check
+step base2_clocks      python3 flow/check_clocks.py --summary $BASE2/eco/timing/func_slow_summary.txt \
+                           --clock clk hclk --max-insertion 350 --max-skew 80
+step base2_slvt        python3 flow/cell_report.py --def $BASE2/final/mantella_fmu.def --lefs $LEFS --slvt-max 32
+
+# ---------------------------------------------------------------- simulations of the changed netlist
+step base2_xcheck      make THREADS="$THREADS" xcheck XCHECK_RTL="$ECO1_RTL" \
+                           XCHECK_NETLIST=$BASE2/final/mantella_fmu.v CHECK_DIR=build/base2/checks-routed
+step base2_scan_shift  make THREADS="$THREADS" scan-shift SCAN_NETLIST=$BASE2/final/mantella_fmu.v \
+                           SCAN_STITCH=$BASE2/eco/stitch.txt CHECK_DIR=build/base2/checks-routed
+
+# ---------------------------------------------------------------- abutment, models and analyses
+step base2_twins       python3 flow/check_twins.py --lef $BASE2/handoff/mantella_fmu.lef --macro mantella_fmu
+step base2_models      make -k THREADS="$THREADS" base2-model-check
+step base2_chain       make THREADS="$THREADS" base2-chain-check
+step base2_hold_budget make THREADS="$THREADS" base2-hold-budget
+step base2_chain_hops  make THREADS="$THREADS" base2-chain-hops
+
+# ---------------------------------------------------------------- sign-off of 1.2
+base2_signoff() {
+    signoff run "$BASE2_CONFIG" --out build/signoff/mantella_fmu_base2 -j "$SIGNOFF_THREADS" || return 1
+    [ "$(python3 -c 'import json; print(json.load(open("build/signoff/mantella_fmu_base2/report.json"))["verdict"])')" = PASS ]
+}
+step base2_signoff     base2_signoff
+grep -E '^SIGNOFF ' "$LOGS/base2_signoff.log" | tail -n 1
+step base2_hold_offset make THREADS="$THREADS" base2-hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu_base2
+
+# ---------------------------------------------------------------- exit criteria of 1.2
+MODELS=$BASE2/views/model_check
+step base2_criteria    python3 tests/exit_criteria.py --report build/signoff/mantella_fmu_base2/report.json \
+                           --twins "$LOGS/base2_twins.log" \
+                           --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
+                           --chain $BASE2/views/chain_check/{ss,ff}_verdict.txt
+cat "$LOGS/base2_criteria.log"
 
 echo
 if [ "$failed" -ne 0 ]; then
