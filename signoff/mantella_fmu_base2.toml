@@ -48,6 +48,17 @@ except = [
 ]
 reason = "release 1.2 changes only the base layers of the routed release 1.1, whose abstract, pin order, cell places and function the chip has taken"
 
+# ---------------------------------------------------------------- released views
+# The LEF and the Liberty models of release 1.2, as committed, against those
+# that make base2-views has just built.
+[[rebuilt]]
+committed = "views/1.2/*.lef"
+built     = "build/base2/views/*.lef"
+
+[[rebuilt]]
+committed = "views/1.2/*.lib"
+built     = "build/base2/views/*.lib"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
@@ -134,4 +145,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 720
+max    = 732

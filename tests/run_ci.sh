@@ -47,6 +47,13 @@ step eco1_model    bash -c 'cd build/eco1/src && python3 -m pytest -q -p no:cach
 step eco1_function signoff run signoff/mantella_fmu_eco1.toml --only lock,design,bench,mutants,coverage \
                        --out build/signoff/ci-eco1-function -j "$THREADS"
 
+# ---------------------------------------------------------------- release 1.2
+# Release 1.2 has the 1.1 function, so its configuration is checked for the
+# lock and the design alone, and the spare coverage check on its cases.
+step base2_config  signoff run signoff/mantella_fmu_base2.toml --only lock,design \
+                       --out build/signoff/ci-base2 -j "$THREADS"
+step base2_coverage python3 -m pytest -q -p no:cacheprovider tests/test_spare_coverage.py
+
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture
 step equivalence  make THREADS="$THREADS" equivalence
