@@ -183,6 +183,7 @@ def main():
     parser.add_argument("--osdi", default=f"{PDK}/models/osdi/bsimcmg.osdi")
     parser.add_argument("--netlists", default=f"{PDK}/netlist")
     parser.add_argument("--lef", default=LEF)
+    parser.add_argument("--def", dest="layout", help="also sum the decap of this layout at TT")
     args = parser.parse_args()
 
     # Cases
@@ -248,6 +249,7 @@ def main():
     print(f"{header[0]:<26} {header[1]:<7} {header[2]:<6} {header[3]:>8} {header[4]:>14} "
           f"{header[5]:>10} {header[6]:>10} {header[7]:>10}")
     capacitance = {}
+    typical = {}
     for (cell, flavour, corner, _, tie), values in zip(cases, results):
         voltage, _ = CORNERS[corner]
         width = widths[flavour][cell]
@@ -265,6 +267,8 @@ def main():
                       f"gate current {values['gate']:.3e} A", file=sys.stderr)
                 return 1
             leakage = values["gate"]
+        if corner == "TT" and not tie:
+            typical[cell] = (femtofarads, leakage * voltage)
         print(f"{name:<26} {flavour:<7} {corner:<6} {width:>8.3f} {femtofarads:>14.4f} "
               f"{femtofarads / (width * ROW_HEIGHT):>10.3f} {leakage * 1e9:>10.5f} "
               f"{leakage * voltage * 1e12:>10.2f}")
@@ -279,6 +283,24 @@ def main():
     if abs(difference) > RAMP_TOLERANCE:
         print("ERROR: ramp and AC capacitance disagree", file=sys.stderr)
         return 1
+
+    # Decap of a layout
+    if args.layout:
+        counts = {}
+        with open(args.layout) as layout:
+            for line in layout:
+                match = re.match(r"^\s*-\s+\S+\s+(DECAP\S+)\s", line)
+                if match:
+                    counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+        missing = sorted(set(counts) - set(typical))
+        if missing:
+            print(f"ERROR: no measured value for {' '.join(missing)}", file=sys.stderr)
+            return 1
+        cells = sum(counts.values())
+        farads = sum(typical[cell][0] * count for cell, count in counts.items())
+        watts = sum(typical[cell][1] * count for cell, count in counts.items())
+        print()
+        print(f"Decap of {args.layout} at TT: {cells} cells, {farads / 1e3:.1f} pF, leakage {watts * 1e6:.3f} uW")
     return 0
 
 
