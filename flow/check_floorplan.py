@@ -376,8 +376,12 @@ def check_scan(layout, plan, masters, results):
     flops = {name for name, c in layout["components"].items() if c["master"].startswith("SDF")}
     plain = [name for name, c in layout["components"].items()
              if re.match(r"^DFF[HL]QN", c["master"])]
+    # Spare flip-flops (release 1.2) are clocked and chained like the others,
+    # so they are counted with them and named apart.
+    spares = [name for name in flops if name.replace("\\", "").startswith("spare_")]
     results.check(not plain, "scan flip-flops",
-                  f"{len(flops)} scan flip-flops; {len(plain)} plain flip-flops left"
+                  f"{len(flops)} scan flip-flops, {len(spares)} of them spares for metal fixes; "
+                  f"{len(plain)} plain flip-flops left"
                   + (f", first {plain[0]}" if plain else ""))
 
     chained = set()

@@ -118,7 +118,10 @@ def main():
     if failures:
         print(f"{failures} failures in the chain table")
         sys.exit(1)
-    print(f"{len(reached)} of {len(scan_flops)} scan flip-flops on the chains")
+    # Spare flip-flops are stitched like the others and named apart
+    spares = [name for name in scan_flops if name.lstrip("\\").startswith("spare_")]
+    print(f"{len(reached)} of {len(scan_flops)} scan flip-flops on the chains, "
+          f"{len([name for name in spares if name in reached])} of {len(spares)} spares for metal fixes")
     with open(arguments.out, "w") as table:
         table.write("\n".join(rows) + "\n")
 
