@@ -17,6 +17,24 @@ mantella_fmu,setup_slack_ns,0.030296
 mantella_fmu,synth_cells,29990
 mantella_fmu,timed_endpoints,36666
 mantella_fmu,wire_length_um,410570
+mantella_fmu_base2,bench_lane_cycles_per_candidate,65.82
+mantella_fmu_base2,bench_lane_cycles_per_candidate_bound,66.2
+mantella_fmu_base2,bench_match_end_ns,10131.1
+mantella_fmu_base2,bench_match_start_ns,3738.3
+mantella_fmu_base2,bench_typical_lane_cycles_per_candidate,132.76
+mantella_fmu_base2,cell_area_um2,6008.96
+mantella_fmu_base2,core_area_um2,38070.9
+mantella_fmu_base2,die_area_um2,38970.7
+mantella_fmu_base2,excepted_endpoints,732
+mantella_fmu_base2,exceptions,14
+mantella_fmu_base2,hold_slack_ns,0.003522
+mantella_fmu_base2,max_delays_ns,0.9375
+mantella_fmu_base2,period_ns,0.9375
+mantella_fmu_base2,power_mw,50.6671
+mantella_fmu_base2,setup_slack_ns,0.031079
+mantella_fmu_base2,synth_cells,30572
+mantella_fmu_base2,timed_endpoints,36994
+mantella_fmu_base2,wire_length_um,418312
 mantella_fmu_eco1,bench_lane_cycles_per_candidate,65.82
 mantella_fmu_eco1,bench_lane_cycles_per_candidate_bound,66.2
 mantella_fmu_eco1,bench_match_end_ns,10131.1
