@@ -306,3 +306,89 @@ counters, landmarks above the ceiling and those sharing their keypoint,
 landmarks with one or no candidate, ``DIST_MAX`` at 0 and at 0x3FFFFF,
 aborts in Load and Match, writes in Match, Final and Done and before the
 enable, both resets and the four-state check.
+
+3 Release 1.2 change
+====================
+
+The release 1.2 change, spares, decap and the clock leaf, was reviewed
+against the specification, Section 15, and the first ECO database that its
+script built, before its sign-off configuration was settled. The cases
+worked were a spare flip-flop and the spare clock gate against the scan,
+clock and hold checks, spares against the equivalence, structure and frozen
+checks, a cluster beside an SRAM and in the channel between banks, decap
+beside the clock trunk and the straps, and the leaf move with hold at FF.
+The findings continue the numbering of Section 2 and are listed in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 30
+     - The script tied only inputs of signal type, and the clock pin of
+       ICGx2 is of clock type, so the clock input of every spare clock gate
+       was left open. The structure check of the first sign-off run failed
+       on 31 undriven pins ``spare_C_R_icgx2_0.CLK``.
+     - high
+     - Every input of a spare but a spare flip-flop's clock, scan input and
+       scan enable is tied, whatever its type, and the stage stops when an
+       input of a spare is left open.
+     - sign-off structure of the 1.2 configuration
+   * - 31
+     - The frozen logic comparison takes each flip-flop with its scan input.
+       Each 1.1 flip-flop that follows a spare in its chain takes its scan
+       input from that spare, so the first sign-off run failed on 53 such
+       flip-flops, for example ``u_chain.head_beat[113]``, which
+       ``except = ["spare_*"]`` does not cover.
+     - high
+     - The stage writes the flip-flops that follow a spare, and the
+       configuration lists them under ``except`` with that reason. Their
+       function in functional mode is proved by the equivalence check,
+       which holds ``scan_en`` at 0.
+     - sign-off frozen and equiv of the 1.2 configuration
+   * - 32
+     - Every spare flip-flop was on ``clk``. A fix like the six bridge
+       registers of release 1.1, which are on ``hclk``, would have had to
+       route a new clock to a ``clk`` spare and put it in a ``clk`` chain,
+       which the floorplan check fails as a chain that mixes clocks.
+     - medium
+     - Two spare flip-flops go on an ``hclk`` leaf beside the bridge
+       registers and into the ``hclk`` chain 15.
+     - routed floorplan check, shift simulation, spare list
+   * - 33
+     - Section 15.4 said that the moved flip-flops see their clock as from
+       any other leaf. The ``hclk`` sibling drives 5 pins with the BUFx12 of
+       a 29-pin leaf, so those registers are clocked early, and the
+       ``hclk`` spread at SS rose from 2.2 to 7.8 ps.
+     - medium
+     - None in the layout, because the spread stays far inside the skew
+       plan of Section 9. Section 15.4 gives the measured arrivals of both
+       siblings.
+     - flow timing summary, ``check_clocks.py``
+   * - 34
+     - The leaf choice took 2 ps of hold room off a leaf for each spare
+       flip-flop, and leaf 104 lost 6.3 ps for two spares (3.1 ps each).
+     - low
+     - The cost is taken as 3 ps. No leaf that took a spare is under 10 ps
+       of hold room after the change.
+     - ``hold_after.log`` of the stage, leaf room before and after
+   * - 35
+     - The decap rule spread each SRAM's power over one tile fewer than its
+       loop visited, so the eight macros counted as 12.0 mW against the
+       10.4 mW of the specification, Section 10.
+     - low
+     - The power is divided by the tiles visited.
+     - decap line of the stage log
+
+The cases worked with no fault were the chain tracing of both scan scripts
+with the spares in the chains, the leaf loads against the 30-pin bound, the
+clock insertion and spread of ``clk``, hold at FF of every flop end and of
+the scan hops into and out of the spares, the sibling buffers' parent nets
+and cells, the legalization and routing of the clusters beside the SRAMs,
+the coverage distances and the size figures against the ECO log, and the
+decap cells' metal against neighbouring pins and the cell figures.

@@ -270,3 +270,47 @@ unchanged and the top keeps its floorplan and wiring. The write data bits
 so the Liberty models gain timing arcs on them and the inputs read by no
 cell fall from 17 to 11. The hand-off views of Section 7 are rebuilt from the
 ECO database of release 1.1.
+
+9 Release 1.2
+=============
+
+Release 1.2 has the function, ports, pins, pin order, outline and register
+map of release 1.1. It changes only the base layers: spare cells for later
+metal-only fixes, decap in the free sites where the block draws its current,
+and a leaf buffer for the 1.1 flip-flops (Mantella-FMU Design Specification,
+Section 15). The LEF and the Liberty models of both modes at SS, TT and FF
+that the chip integrates against are committed under ``views/1.2``, and
+make rebuilds them from the routed 1.2 database (``make base2-views``).
+
+The spare cells stand in 31 clusters, one for each cell of a 10 by 5 grid
+over the core that holds logic, at the centre of that logic, with two more
+flip-flops for ``hclk`` in the north window. Their types and places are
+listed in ``build/base2/flow/eco/spares.txt`` after the build. The types
+of each cluster are given in the following table.
+
+=============================  =====  ======================================
+Cells (``_ASAP7_75t_L``)       Each   Connection
+=============================  =====  ======================================
+INVx1, INVx4, BUFx2, BUFx4     1      inputs tied low, output open
+NAND2x1, NOR2x1                1      inputs tied low, output open
+AOI21x1, OAI21x1, OAI22x1      1      inputs tied low, output open
+XOR2x1, XNOR2x1, AO22x1        1      inputs tied low, output open
+SDFHx1                         2      clock from a leaf, in a scan chain,
+                                      D tied low, QN to the next scan input
+ICGx2                          1      clock and enables tied low
+TIELOx1                        3      at most 13 spare inputs each
+=============================  =====  ======================================
+
+Every cell is named ``spare_C_R_TYPE_N`` after its grid column and row (for
+example ``spare_5_2_nand2x1_0``), or ``spare_hclk_`` for the ``hclk``
+flip-flops, so a metal fix and a frozen-layout comparison find them by the
+prefix ``spare_``. Every logic gate and register of the core lies within
+35 um of a spare of each type and within 70 um of a spare flip-flop,
+centre to centre. A fix that takes a gate cuts its inputs from the tie net
+and routes them to the logic, within the same metal. A fix that takes a
+spare flip-flop keeps full scan, because the flip-flop is already clocked
+and in a chain, and its D input is cut from the tie. A fix that takes the
+clock gate routes a clock to it from the nearest leaf net. The spare
+flip-flops lengthen the chains, which hold 555 to 601 flip-flops on ``clk``
+and 89 on ``hclk`` (Mantella-FMU Design Specification, Section 11), so a
+chip test program must take the chain lengths of release 1.2.

@@ -1079,6 +1079,32 @@ Chains      Clock   Flip-flops
 15          hclk    87
 ==========  ======  ==========
 
+The 64 spare flip-flops of release 1.2 are scan flip-flops on the clock
+tree, each spliced into a chain right after a flip-flop of its leaf
+(Section 15.2). The chain lengths of release 1.2 are given in the following
+table.
+
+==========  ======  ==========
+Chain       Clock   Flip-flops
+==========  ======  ==========
+0           clk     559
+1           clk     556
+2           clk     563
+3           clk     560
+4           clk     555
+5           clk     556
+6           clk     560
+7           clk     557
+8           clk     557
+9           clk     555
+10          clk     558
+11          clk     561
+12          clk     566
+13          clk     601
+14          clk     560
+15          hclk    89
+==========  ======  ==========
+
 In shift mode ``scan_en`` and ``test_mode`` are 1, both clocks run at 100 MHz,
 and ``rst_n`` and ``hresetn`` are held high. Each clock gate's ``SE`` input is
 ``test_mode`` or ``scan_en``, so all gates are open in shift and, with
@@ -1190,4 +1216,218 @@ Cells added         268       536             303
 Cells removed       46        92              54
 Nets rerouted       536       1,072           625
 Cells of 1.0 moved  0         0               0
+==================  ========  ==============  ======
+
+15 Release 1.2 change
+=====================
+
+15.1 Method
+-----------
+
+Release 1.2 changes only the base layers of the routed release 1.1. It adds
+spare cells for later metal-only fixes, decoupling capacitance in the free
+sites where the block draws its current, and a leaf buffer for the 1.1
+flip-flops. The RTL is that of release 1.1, and the testbench, mutants and
+coverage of 1.1 stand as they are. The change is a stage on the routed 1.1
+database (``make base2``, ``flow/base2/eco.tcl``) in the following steps:
+
+* The 1.1 flip-flops of an overloaded clock leaf move to a new sibling of
+  that leaf's buffer (Section 15.4).
+* The spare clusters are placed, their inputs tied, and the spare
+  flip-flops hung on the tree and spliced into the chains (Section 15.2).
+* Every 1.1 cell is locked while the new cells are legalized, and only the
+  changed nets are rerouted.
+* Setup and hold repair act on the changed nets alone, with the ECO hold
+  margin of Section 9.1.
+* Decap goes into the free sites by the rule of Section 15.3, filler into
+  the rest, and the GDS is merged again.
+
+The change has its own sign-off configuration. It keeps the limits of
+release 1.0, takes the synthesis of the 1.1 RTL as the reference of the
+equivalence check, and freezes the ports, pins, pin order, outline, cell
+places and logic of 1.1. The spares are left out of the logic comparison by
+their prefix, and so are the flip-flops that follow a spare in its chain,
+whose scan input changes.
+
+15.2 Spare cells
+----------------
+
+The spare mix is chosen for the metal fixes that this design is likely to
+need. A changed condition in a state machine or a compare takes a few
+NAND, NOR and AOI or OAI gates. A counter, parity or compare bit takes an
+XOR or XNOR. A changed select takes a 2:1 select, which the kit has no cell
+for, so it is made from AO22x1 with the spare inverter as the select's
+complement. A lost register or a pipeline stage takes a scan flip-flop of
+the kind that carries 96% of the design's registers, and a stopped register
+bank takes a clock gate of the kind that the wrapper instantiates. Buffers
+and inverters in two drives mend slow or inverted nets. All spares are LVT,
+which the design's logic mostly uses, and none is a cell that the flow bars.
+Each cluster holds the cells of the following table.
+
+====================  =====  ===============================================
+Cell                  Count  Use
+====================  =====  ===============================================
+INVx1, INVx4          1, 1   inversion, select complement, drive
+BUFx2, BUFx4          1, 1   drive and delay
+NAND2x1, NOR2x1       1, 1   conditions
+AOI21x1, OAI21x1      1, 1   conditions with an enable
+OAI22x1               1      two-term conditions
+XOR2x1, XNOR2x1       1, 1   compare, counter and parity bits
+AO22x1                1      2:1 select with INVx1
+SDFHx1                2      registers, full scan kept
+ICGx2                 1      clock gate with test enable
+TIELOx1               3      ties for 31 inputs, at most 13 each
+====================  =====  ===============================================
+
+All cells carry the ``_ASAP7_75t_L`` suffix. A cluster is named
+``spare_C_R_`` after its grid cell, and each spare adds its type and an
+index (for example ``spare_5_2_nand2x1_0``). Every input of a spare is held
+low by a tie cell of its cluster, and every output is left open. A fix
+disconnects the tie from the inputs it uses, so each tie cell drives at most
+13 inputs and a fix never reroutes a tie far from its cluster. Two more
+spare flip-flops with their tie cell (``spare_hclk_``) serve the ``hclk``
+registers of the north window, on an ``hclk`` leaf and in chain 15.
+
+The clusters stand on a grid of 10 by 5 cells over the core, 27.70 by
+27.49 um. A grid cell gets a cluster when it holds at least 10 logic gates or
+registers, because buffers, inverters and clock cells carry no function that
+a fix would change. The cluster is placed at the centre of that logic and
+legalized into the nearest free sites. A grid cell with fewer gates, beside
+an SRAM's pins or along a long route, is served from its neighbours. The
+grid gives 31 clusters. With the ``hclk`` spares there are 561 spare cells,
+1.6% of the 35,068 placed cells of release 1.1, with the 94 tie cells
+counted. The count follows from the grid rather than from a share. Each
+cluster holds one typical fix, a changed condition of a few gates with a
+register or a select, and the grid puts one within reach of every part of
+the logic, so that two fixes in different units never compete for one
+cluster. The share lands inside the 1% to 2% that blocks of this kind
+usually carry.
+
+The distance to a spare follows from what a metal fix can route without
+breaking timing. A spare gate put into a path adds the way to it and back,
+2d of wire. On M3 and M4 (about 30 ohm and 0.17 fF per um in the kit's
+values) the smallest spare, INVx1, adds about 5.1 ps per fF at SS, so the
+added delay is about 1.73 d + 0.0102 d^2 ps with d in um. At d = 35 um that
+is about 73 ps, under 8% of the period, and through INVx4 about 25 ps. Every
+logic gate and register of the core must therefore lie within 35 um
+(Manhattan, centre to centre) of a spare of each combinational type, of the
+clock gate and of a tie cell. A spare flip-flop adds one way to the path
+into it and one way to the path out, each in its own cycle, so the same
+wire per path allows twice the distance, 70 um.
+
+The spare flip-flops are on the clock tree and in the scan chains, so a fix
+that takes one keeps full scan and needs no clock route. Each goes on the
+leaf of its clock with the most hold room at its ends, among the leaves of
+the flip-flops within 10 um beyond the cluster's nearest flip-flop. It
+stands beside the nearest flip-flop of that leaf, so that its clock and scan
+wires are as short as any flip-flop's, and is spliced into the chain right
+after it, with that flip-flop's scan enable. A leaf that takes a spare is
+counted 3 ps poorer for the next choice, the cost measured on the first
+trial of the stage, and no leaf takes more pins than the 30 of the largest
+leaf of release 1.0. The 64 clock pins load the tree with about 31 fF of pin
+capacitance (0.49 fF each) and their wires, and their clock power is given
+in the run record. The D input is tied low, so a spare flip-flop loads 0 in
+capture and shifts in shift mode. The spare clock gate's clock input is tied low with its enables,
+because a gate on a leaf would load it and toggle its latch in every cycle.
+A fix that uses it routes a clock from the nearest leaf net, within the
+same 35 um.
+
+15.3 Decoupling capacitance
+---------------------------
+
+The block draws its current in the standard cells and the SRAMs, and the
+free sites of the core, about 48% of it, held only filler in release 1.1.
+Decap cells now fill the free sites of the 10 um tiles that draw most of
+the charge of a cycle, and filler the rest.
+
+The size follows from the charge and the droop allowed. In the 1.1 workload
+at TT the standard cells draw 15.87 mW (run r11), which is 21.3 pC in each
+cycle at 0.7 V and 1.0667 GHz. The static drop takes 16.5 mV of the 21 mV
+that the 3% budget allows a rail (Section 10), which leaves 4.5 mV for the
+droop within a cycle. Holding a whole cycle's charge within 4.5 mV would
+take 4.7 nF. The kit's DECAPx10 holds 5.42 fF in 0.32 um2 at TT, 16.9 fF per
+um2 (the following table), so all free sites of the core, about 18,000 um2,
+would hold about 300 pF. The cells' own capacitance is of the same order,
+since an idle INVx1 holds about 10 fF per um2. On-die decap can therefore not hold the droop of a whole
+cycle, and the rule gives decap every free site where the charge is drawn,
+so that the edge current of the clock tree and the registers comes from
+nearby. The top's grid, bumps and package carry the rest.
+
+The tiles are chosen from a charge estimate of each cell, its power at SS
+over the supply and the clock rate, at vectorless activity (0.1 per cycle
+at the inputs, the clocks at their rates). An SRAM's assumed power of
+Section 10 counts in the tiles along its pin edge, where its drivers and
+receivers switch. The tiles are taken from the largest charge down until
+they hold 95% of the total. The remaining tiles hold stray repeaters, spare
+clusters and empty rows beside the macros, where decap would add leakage
+and little else. Each gap takes the decap of the threshold flavour of the
+cell to its left, largest first, as the filler does.
+
+The capacitance and leakage of the kit's decap cells are not in its
+Liberty files. They are measured with the circuit simulator on the kit's
+cell netlists and models by ``flow/decap_values.py`` (leakage as the sum of
+the gate currents, since the supply current is resolved only to about
+10 pA) and are given for the LVT cells in the following table.
+
+===========  ==========  ===========  ===========  ============
+Cell         Width (um)  TT (fF)      SS (fF)      TT leak (pW)
+===========  ==========  ===========  ===========  ============
+DECAPx1      0.216       0.57         0.50         2.2
+DECAPx2      0.324       1.15         1.00         4.5
+DECAPx4      0.540       2.22         1.93         9.0
+DECAPx6      0.756       3.28         2.86         13.5
+DECAPx10     1.188       5.42         4.71         22.5
+===========  ==========  ===========  ===========  ============
+
+The decap that release 1.2 adds, its capacitance and leakage, and the power
+before and after are given in the run record of release 1.2. The sign-off
+figures ``placed_cells`` and ``cell_area_um2`` leave decap, filler and taps
+out, as the count of Section 1.2 does, and the 96,000-cell ceiling is held
+against the 30,531 synthesized logic cells, so decap counts against
+neither (run r12).
+
+15.4 Clock leaves
+-----------------
+
+Release 1.1 hung each new flip-flop on the leaf of its nearest flip-flop,
+which put 20 of its 50 flip-flops on ``clknet_leaf_205_clk_trunk_centre_net``
+(19 pins before, 39 after) and 5 on ``clknet_leaf_2_hclk`` (29 before, 34
+after). A leaf whose load is now above the largest leaf load of release 1.0,
+30 pins, gets a sibling of its buffer, driven from the same net and placed
+at the centre of the 1.1 flip-flops that move to it. The old leaf returns to
+its 1.0 load, and the moved flip-flops hang on a buffer of the same level
+and cell.
+
+The ``clk`` insertion at SS stays at 219.7 to 261.1 ps in the flow. The
+``hclk`` sibling drives 5 pins with the BUFx12 of a 29-pin leaf, so those
+registers are clocked about 6 ps early, and the ``hclk`` insertion at SS
+reads 58.7 to 66.9 ps against 64.8 to 67.0 ps in release 1.1. The spread
+of 8.2 ps stays far inside the plan of Section 9, so the sibling keeps the
+leaf's cell rather than a weaker one.
+
+15.5 Size of the change
+-----------------------
+
+The change adds the 561 spare cells, the two sibling buffers and the
+buffers that repair puts on the changed nets, about ten, so the estimate is
+575 cells added and none removed. The changed nets are the 94 new tie nets
+and, for each of the 64 spare flip-flops, its leaf, its scan enable net, the
+chain net it splices into and its new scan output, 256 at most, with the six
+nets of the two leaf moves and about ten of repair, 366 in all. Decap and
+filler change no signal net. The sign-off bounds are twice the estimate,
+rounded up, and no 1.1 cell may move.
+
+The estimate, the bounds and the sign-off figures of run r12 are given in
+the following table. The stage changed the pins of 345 nets, and the
+sign-off command counted 432 nets rerouted, among them the nets whose wires
+the router moved for the new cells. Decap and filler cells are not counted as
+added cells.
+
+==================  ========  ==============  ======
+Figure              Estimate  Sign-off bound  r12
+==================  ========  ==============  ======
+Cells added         575       1,150           568
+Cells removed       0         0               0
+Nets rerouted       366       732             432
+Cells of 1.1 moved  0         0               0
 ==================  ========  ==============  ======
