@@ -28,18 +28,21 @@ r08    hold cells at their cause    sign-off         +36.2     0.0       +4.39  
 r09    SRAM clock at early edge     sign-off         +30.3     0.0       +3.80   1         0      5894
 r10    release 1.0, clean checkout  sign-off         +30.3     0.0       +3.80   1         0      5894
 r11    release 1.1, ECO on 1.0      sign-off         +31.5     0.0       +3.56   n/a       0      5931
+r12    release 1.2, base on 1.1     sign-off         +31.1     0.0       +3.52   n/a       0      6009
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
 :doc:`r03_gate_turnaround`, :doc:`r04_first_route`,
 :doc:`r05_first_signoff`, :doc:`r06_hold_margin`, which was reverted,
 :doc:`r07_frozen_outline`, :doc:`r08_hold_cells`, :doc:`r09_sram_clock`,
-:doc:`r10_release` and :doc:`r11_distance_ceiling`. The rows r05 and r07 to
-r11 give the sign-off command's own figures for the functional mode and its
-DRC marker count. Row r11 is the ECO database of release 1.1, whose changed
-nets were routed incrementally, with no global-route overflow report of the
-whole design. The overflow of r07, r09 and r10 is
-that of global routing, which detailed routing resolved, and the global
-route's log of r08 was not kept. The file
-``signoff.csv`` holds the figures of the latest whole sign-off run, written
-by its ``--record`` option.
+:doc:`r10_release`, :doc:`r11_distance_ceiling` and
+:doc:`r12_base_layers`. The rows r05 and r07 to r12 give the sign-off
+command's own figures for the functional mode and its DRC marker count.
+Rows r11 and r12 are the ECO databases of releases 1.1 and 1.2, whose
+changed nets were routed incrementally, with no global-route overflow report
+of the whole design. The area of r12 leaves out its decap cells, as the
+sign-off figure does. The overflow of r07, r09 and r10 is that of global
+routing, which detailed routing resolved, and the global route's log of r08
+was not kept. The file ``signoff.csv`` holds the figures of the latest
+whole sign-off run of each configuration, written by its ``--record``
+option.

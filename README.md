@@ -8,7 +8,52 @@ up to 512 keypoints, gates up to 256 landmarks by a Mahalanobis test over the
 grid cells under each gate, forms exact squared L2 distances on a 32-lane
 array, applies the ratio test and sends only mutual-nearest pairs.
 
-![Routed design](runs/images/r09_route.png)
+![Routed design of release 1.2, spares in red and decap in green](runs/images/r12_base.png)
+
+## Release 1.2
+
+Release 1.2 has the function, ports, pins, pin order, outline and register
+map of release 1.1 and changes only its base layers, as an ECO stage
+(`make base2`) on the routed 1.1 database (specification, Section 15):
+
+- 561 spare cells for later metal-only fixes, in 31 clusters on a 10 x 5
+  grid over the logic, named `spare_`, inputs tied low, outputs open. Every
+  logic gate and register lies within 35 um of each spare type and 70 um of
+  a spare flip-flop. The 64 spare flip-flops are on the clock tree and in
+  the scan chains, two of them on `hclk`.
+- 31,938 decap cells, 117.2 pF at TT, in the free sites of the tiles that
+  draw 95% of the charge, with filler elsewhere.
+- A sibling leaf buffer for the 1.1 flip-flops of the two overloaded clock
+  leaves: no flop end is under the 7 ps ECO hold margin at FF in the flow,
+  the scan input of `u_tracker.read_kp[1]` is back at +11.2 ps (1.0:
+  +10.95 ps), and the sign-off clock slew is back at 24.3 ps (1.0: 24.2).
+
+No 1.1 cell moved; 568 cells were added and 432 nets rerouted, within twice
+the estimate. The released LEF and Liberty models of both modes at SS, TT
+and FF are committed under `views/1.2`, and every sign-off run of 1.2 checks
+that make rebuilds them. Its figures come from run r12, one `make
+signoff-all` on a clean checkout of commit `acc2eae`, which built 1.0, 1.1
+and 1.2 and signed off each with its own configuration: all three end in
+**SIGNOFF PASS** in both modes at SS, TT and FF, and all 23 exit criteria
+of each build are met. The run with the release bars on the 1.2 build
+also ends in SIGNOFF PASS. The design is signed off at release 1.2
+(record r12).
+
+Open or weaker than planned in release 1.2, none of which fails a check:
+
+- The three surviving mutants of release 1.0, listed in `signoff/pending`.
+- The decap holds 117 pF against the 4.7 nF that would hold a whole cycle's
+  charge within the droop that the 3% budget leaves, so the chip's own
+  decoupling carries the rest (specification, Section 15.3). Its leakage,
+  0.49 uW at TT, is measured with the circuit simulator and is not in the
+  sign-off power, because the kit's Liberty files have no decap cells.
+- The `hclk` sibling buffer clocks its five registers about 6 ps early,
+  which widens the `hclk` spread at SS from 2.2 to 8.2 ps in the flow.
+- No metal-only fix was made with the spares, so their reach rests on the
+  distance derivation of the specification, Section 15.2, and the coverage
+  check, and no dynamic drop analysis was run on the decap.
+- No test places a `DIST_MAX` write in the cycle of the Load entry that ends
+  an abort (design review, row 28), as in 1.1.
 
 ## Release 1.1
 
@@ -40,7 +85,7 @@ Open or weaker than planned in release 1.1, none of which fails a check:
   in the flow, under the ECO hold margin of 7 ps, and at +5.87 ps at
   sign-off. Its data path is unchanged, but 20 of the new flip-flops went on
   its clock leaf, doubling the leaf's load, and repair held to the changed
-  nets can't mend it (record r11, Section 4).
+  nets can't mend it (record r11, Section 4). Release 1.2 mends it.
 - No test places a `DIST_MAX` write in the cycle of the Load entry that ends
   an abort; the interface specification leaves that outcome free (design
   review, row 28).
@@ -92,28 +137,28 @@ the 53% for which the outline was sized.
 ## Targets
 
 The following table compares the specification's targets with the measured
-results of release 1.1 (run r11) and release 1.0 (run r10); see
-[runs/runs.rst](runs/runs.rst). Figures at the SRAM pins rest on abstract
-models with a typical view only and are estimates.
+results of release 1.2 (run r12), release 1.1 (run r11) and release 1.0
+(run r10); see [runs/runs.rst](runs/runs.rst). Figures at the SRAM pins
+rest on abstract models with a typical view only and are estimates.
 
-| Target | Specification | Release 1.1 (r11) | Release 1.0 (r10) |
-|---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +31.5 ps, sign-off STA | +30.3 ps |
-| Hold | at SS and FF | +18.6 ps at SS, +3.56 ps at FF | +18.7 ps, +3.80 ps |
-| Scan shift mode | 100 MHz | setup +274.8 ps, hold as functional | setup +325.9 ps |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.3 to 260.7 ps, 41.4 ps |
-| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **35,068** routed (30,572 synthesized) | 34,819 (29,990) |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | 65.82 |
-| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 51.9% routed | same outline, 51.8% |
-| SLVT share | at most 32% of cells | 6.2% | 6.2% |
-| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% |
-| DRC and LVS | clean | clean, SRAM cells as placeholders | clean |
-| Power | workload at TT | 50.6 mW (estimate, SRAM power assumed) | 50.5 mW |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
-| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models, `hwdata[21:16]` arcs included | within 0.72 ps |
-| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +350 ps, hold +134 / +64 ps | same |
-| ECO of 1.1 | no 1.0 cell moved; added, removed and rerouted within twice the estimate | 0 moved; 303 added (bound 536), 54 removed (92), 625 nets rerouted (1,072) | n/a |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
+| Target | Specification | Release 1.2 (r12) | Release 1.1 (r11) | Release 1.0 (r10) |
+|---|---|---|---|---|
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +31.1 ps, sign-off STA | +31.5 ps | +30.3 ps |
+| Hold | at SS and FF | +18.6 ps at SS, +3.52 ps at FF | +18.6 ps, +3.56 ps | +18.7 ps, +3.80 ps |
+| Scan shift mode | 100 MHz | setup +275.7 ps, hold as functional | setup +274.8 ps | setup +325.9 ps |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps | 219.3 to 260.7 ps, 41.4 ps |
+| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **35,636** routed with 561 spares, decap apart (30,572 synthesized) | 35,068 (30,572) | 34,819 (29,990) |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | 65.82 | 65.82 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 52.1% routed without decap | 51.9% | 51.8% |
+| SLVT share | at most 32% of cells | 6.1% | 6.2% | 6.2% |
+| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% | 2.36% |
+| DRC and LVS | clean | clean, SRAM cells as placeholders | clean | clean |
+| Power | workload at TT | 50.7 mW (estimate, SRAM power assumed) | 50.6 mW | 50.5 mW |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models, from the 1.2 database | within 0.72 ps | within 0.72 ps |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +349 ps, hold +134 / +64 ps | setup +350 ps, hold +134 / +64 ps | same |
+| ECO of the release | no cell of the release below moved; added, removed and rerouted within twice the estimate | 0 moved; 568 added (bound 1,150), 0 removed (0), 432 nets rerouted (732) | 0 moved; 303 added (536), 54 removed (92), 625 nets (1,072) | n/a |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
 
 ## Use
 
@@ -126,17 +171,21 @@ global placement with the equivalence check, the floorplan check, the
 four-state reset check, the scan shift check, the chain twin check on two
 abutted copies of the LEF, and the early sign-off run on the placed DEF.
 `make all` runs the flow alone, and `make bench` the testbench in Verilator.
-`make signoff` rebuilds the layout of release 1.0 from the RTL to GDS with
-the ECO, writes the hand-off views (`make handoff`), runs the project's own
-checks on the routed views, the whole sign-off run, which passes only on
-SIGNOFF PASS, and the hold, chain and exit-criteria reports of the same
-build. It then does the same for release 1.1: the patched sources
-(`make eco1-sources`), the ECO stage on the 1.0 database (`make eco1`), its
-equivalence check, hand-off views (`make eco1-handoff`), checks and models,
-and the sign-off run of `signoff/mantella_fmu_eco1.toml`. It runs outside CI
-and took 43 minutes on a clean checkout (r11). `make ci` also runs the
-function checks of release 1.1 (the patched model tests, bench, mutants and
-coverage) and took about 11 minutes.
+`make signoff` rebuilds release 1.0 from the RTL to GDS with its ECO, then
+release 1.1 (the patched sources, `make eco1-sources`, and the ECO stage on
+the 1.0 database, `make eco1`), then release 1.2 (`make base2` on the 1.1
+database). On the 1.2 build it runs the equivalence check, the spare
+coverage check (`make base2-coverage`), the hand-off and released views
+(`make base2-handoff base2-views`), the project's own checks and models,
+the whole sign-off run of `signoff/mantella_fmu_base2.toml`, which passes
+only on SIGNOFF PASS, and the hold, chain and exit-criteria reports.
+`make signoff-all` does the same and also runs the checks, sign-off and
+exit criteria of releases 1.0 and 1.1 with their own configurations, as a
+release does; it took 57 minutes on a clean checkout (r12).
+Both run outside CI. `make release-views` copies the released views of 1.2
+into `views/1.2`. `make ci` also runs the function checks of release 1.1
+(the patched model tests, bench, mutants and coverage), the lock and design
+checks of the 1.2 configuration and the tests of the spare coverage script.
 
 | Folder | Contents |
 |---|---|
@@ -147,7 +196,8 @@ coverage) and took about 11 minutes.
 | `model/` | bit-exact reference model |
 | `tests/` | model tests, case generator and generated case files |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1 |
+| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2 |
 | `tools/` | tool commands, synthesis script and tool notes |
-| `signoff/` | sign-off configuration, locked limits and open items |
+| `signoff/` | sign-off configurations of each release, locked limits and open items |
+| `views/` | released LEF and Liberty models of release 1.2 |
 | `runs/` | run table and run records |
