@@ -18,7 +18,39 @@ Its function is that of 1.1. This run builds 1.0, 1.1 and 1.2 from a clean
 checkout and signs off all three, each with its own configuration and exit
 criteria, and then runs the release bars on 1.2.
 
-2 Trials of the stage
+2 Estimate and bounds
+=====================
+
+The change was sized from the plan before its sign-off configuration was
+written (Mantella-FMU Design Specification, Section 15.5):
+
+* 561 spare cells: 31 clusters of 15 cells and 3 tie cells, and the two
+  ``hclk`` flip-flops with their tie cell.
+* Two sibling leaf buffers and about ten repair buffers on the changed nets.
+* No cell removed, and decap and filler counted as no cell.
+* 94 new tie nets, at most four nets for each of the 64 spare flip-flops
+  (leaf, scan enable, the chain net it splits and its new scan output), the
+  six nets of the leaf moves and about ten of repair.
+
+That gives about 575 cells added, none removed and 366 nets rerouted. The
+goals of ``signoff/mantella_fmu_base2.toml`` bound each figure at twice its
+estimate and allow no 1.1 cell to move:
+
+==================  ========  =====  ======
+Figure              Estimate  Bound  r12
+==================  ========  =====  ======
+cells added         575       1,150  568
+cells removed       0         0      0
+nets rerouted       366       732    432
+cells moved         0         0      0
+cells resized                        0
+==================  ========  =====  ======
+
+The sign-off command counts every net whose wires differ from 1.1, which
+includes nets that the router moved around the new cells, so its 432 lies
+above the 345 nets whose pins the stage changed.
+
+3 Trials of the stage
 =====================
 
 The stage was brought up on the working build before the release run.
@@ -56,7 +88,7 @@ same build then passed 30 checks, and its figures were committed as
 ``flow/base2/eco.tcl``. The release run below rebuilt it from the committed
 script, and its record check compares the two.
 
-3 Runs
+4 Runs
 ======
 
 ``make signoff-all`` ran on a clean checkout of ``acc2eae`` beside the
@@ -141,7 +173,7 @@ the logic and the channels between the banks' pin edges. The north-east
 and west edges, which hold only repeaters, and the empty rows around the
 banks keep filler.
 
-4 ECO stage
+5 ECO stage
 ===========
 
 The stage's log (``build/base2/flow/eco/eco.log``) of the release run:
@@ -186,7 +218,7 @@ own tests in CI (``tests/test_spare_coverage.py``) see it fail on a cell
 out of reach, a missing type, a flip-flop beyond the gate distance and an
 unknown cell.
 
-5 Before and after
+6 Before and after
 ==================
 
 Sign-off figures of the 1.1 and the 1.2 configuration on the release run's
@@ -201,7 +233,10 @@ hold slack, func FF                 +3.56 ps              +3.52 ps
 setup slack, shift SS               +274.82 ps            +275.69 ps
 placed cells                        35,068                35,636
 registers, clock gates              8,455, 30             8,519, 61
+register area                       3,086.3 um2           3,109.7 um2
+clock gate area                     17.7 um2              26.3 um2
 logic cells                         26,583                27,056
+logic area                          2,826.5 um2           2,873.0 um2
 cell area                           5,930.6 um2           6,009.0 um2
 spare cells                         0                     561
 decap cells and area                0                     31,938, 7,203.1 um2
@@ -227,6 +262,8 @@ wire length                         417,189 um            418,312 um
 drc markers (sampled)               0                     0
 ==================================  ====================  ====================
 
+The counts and areas by kind are those of ``flow/cell_report.py`` on the
+final DEFs, and the decap figures those of ``flow/decap_values.py --def``.
 The spares are by type 31 each of INVx1, INVx4, BUFx2, BUFx4, NAND2x1,
 NOR2x1, AOI21x1, OAI21x1, OAI22x1, XOR2x1, XNOR2x1, AO22x1 and ICGx2, 64
 SDFHx1 and 94 TIELOx1, all LVT. The decap cells are 29,636 LVT, 1,473
@@ -242,7 +279,7 @@ into the write data of ``u_desc_bank1``. The drc check's count of markers
 that stock blocks also show rose from 48,459 to 48,792 with the added
 cells, and no other marker appeared.
 
-6 Exit criteria of 1.2
+7 Exit criteria of 1.2
 ======================
 
 ``tests/exit_criteria.py`` on the 1.2 build of the release run:
@@ -279,7 +316,7 @@ database, the twins were checked on its LEF, and the sign-off ``rebuilt``
 check found the seven committed views under ``views/1.2`` equal to those
 just built.
 
-7 Release run
+8 Release run
 =============
 
 ``signoff run signoff/mantella_fmu_base2.toml --release --out
@@ -302,7 +339,7 @@ The record check compared the run with the rows that ``--record`` wrote
 from the working build, and every figure agreed. The three mutant survivors
 of 1.0 stay listed in ``signoff/pending``; no check fails under them.
 
-8 Not done
+9 Not done
 ==========
 
 The decap holds 117 pF, against the 4.7 nF that would hold a whole cycle's
