@@ -84,20 +84,20 @@ The other three stay open in ``signoff/pending``:
 
 The main figures of the run are given in the following table.
 
-==============================  ==============================
-Figure                          Value
-==============================  ==============================
-setup slack, func SS            +38.8 ps
-hold slack, func SS / FF        +13.9 ps / -1.05 ps
-clock latency, mean (registers) 240.8 ps
-clock skew (registers)          18.9 ps
-placed cells                    40,074
-cell area                       6,327 um2
-utilization                     53.9%
-power (workload)                51.1 mW
-static IR drop                  1.18% (8.3 mV)
-router violations               0
-==============================  ==============================
+================================  ==============================
+Figure                            Value
+================================  ==============================
+setup slack, func SS              +38.8 ps
+hold slack, func SS / FF          +13.9 ps / -1.05 ps
+clock latency, mean (registers)   240.8 ps
+clock skew (registers)            18.9 ps
+placed cells                      40,074
+cell area                         6,327 um2
+utilization                       53.9%
+power (workload)                  51.1 mW
+static IR drop                    1.18% (8.3 mV)
+router violations                 0
+================================  ==============================
 
 The IR drop was fed over the grid's 16 M9 pin shapes with ideal supplies,
 not at the bump positions of the chip, so it is optimistic. The SRAM timing

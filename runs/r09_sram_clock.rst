@@ -33,15 +33,17 @@ Three placements of the SRAM clock buffer were tried, each through the ECO
 in a build folder of its own, with the project's clock report at SS over
 every register and SRAM clock pin.
 
-==================================  ==========  ==========  =========  ==========
-Attempt                             hold cells  setup (ps)  SRAMs at   spread
-                                                            SS (ps)    SS (ps)
-==================================  ==========  ==========  =========  ==========
-leaf level for all (r08)            1,465       +25.4       241 to 262  34.0
-two levels up for all               1,207       +34.4       199 to 262  63.3
-two levels up within 20 um, with    1,305       +24.9       219 to 261  41.4
-a BUFx4 in front (r09)
-==================================  ==========  ==========  =========  ==========
++------------------------------------+------------+------------+------------+---------+
+| Attempt                            | hold cells | setup (ps) | SRAMs at   | spread  |
+|                                    |            |            | SS (ps)    | SS (ps) |
++====================================+============+============+============+=========+
+| leaf level for all (r08)           | 1,465      | +25.4      | 241 to 262 | 34.0    |
++------------------------------------+------------+------------+------------+---------+
+| two levels up for all              | 1,207      | +34.4      | 199 to 262 | 63.3    |
++------------------------------------+------------+------------+------------+---------+
+| two levels up within 20 um, with   | 1,305      | +24.9      | 219 to 261 | 41.4    |
+| a BUFx4 in front (r09)             |            |            |            |         |
++------------------------------------+------------+------------+------------+---------+
 
 The setup figures here are the flow's own. Two levels up for all put the
 SRAMs 29 ps before the earliest register and the far banks, whose buffer then
