@@ -1431,3 +1431,137 @@ Cells removed       0         0               0
 Nets rerouted       366       732             432
 Cells of 1.1 moved  0         0               0
 ==================  ========  ==============  ======
+
+16 Release 1.3 change
+=====================
+
+16.1 Method
+-----------
+
+Release 1.3 adds ``RATIO.REJECT_SINGLE`` (Mantella-FMU Interface
+Specification, Sections 5.2 and 6.1). With the bit set, a landmark with
+exactly one candidate fails the ratio test. The RTL, model and testbench
+changes are patches in ``eco/metal3``, which make applies after those of
+release 1.1 to a copy of the frozen sources.
+
+The change is made with the spare cells of release 1.2 alone, as a
+metal-only stage on the routed 1.2 database (``make metal3``,
+``flow/metal3/eco.tcl``). No cell is added, removed, moved or resized, and
+decap and filler stay in place. The stage frees each spare that the fix uses
+from its tie net, wires it to the nets of the table in Section 16.3, and
+moves the two pins of release 1.2 that the fix takes over. Only the nets
+whose pins change lose their wires and are routed again. Every other net
+is held by its wiring, so that the router can neither move nor reroute it.
+
+The change has its own sign-off configuration, with the limits of release
+1.0 and the synthesis of the 1.3 RTL as the reference of the equivalence
+check. Its frozen table keeps the ports, pins, pin order, outline, cell
+places and base layers of 1.2, and the metal and via layers that the fix
+does not use.
+
+16.2 Logic of the change
+------------------------
+
+The change needs two registers and their next state, a term in the read
+data and a term in the ratio test. Each is derived from the cone of release
+1.1 that it joins, as the netlist of the routed 1.2 database has it. In the
+equations below, ``QN`` is the inverted output of a spare flip-flop (the
+kit's scan flip-flop has no true output), and the names in brackets are
+1.2 nets whose function the cone gives.
+
+``reject_single`` in the control unit follows ``ratio_threshold``. The
+existing write enable of ``RATIO`` already includes the core reset:
+
+* ``enable`` = write to ``RATIO`` or reset (``_12114_``), and its
+  complement (``_12116_``).
+* ``next`` = ``enable`` ? (``reg_wdata[8]`` and not reset) : ``reject_single``.
+* In cells: NAND2 (``reg_wdata[8]`` at ``_12152_``, ``rst_n`` at
+  ``net2149``) gives the complement of the written value. OAI22 with
+  (``_12116_``, that complement) and (``_12114_``, ``QN``) gives ``next``.
+
+``cfg_reject_single`` follows ``cfg_ratio``, whose load enable includes the
+reset too:
+
+* ``load`` = Load entry or reset (``net6024``), and its complement
+  (``net1381``). ``rst_n`` at the copy registers is ``net2853``.
+* ``next`` = ``load`` ? (``reject_single`` and not reset) : ``cfg_reject_single``.
+* In cells: INVx4 of the first register's ``QN`` gives ``reject_single``
+  for the long way to the copy. NAND2 with ``net2853`` and OAI22 as above
+  give ``next``.
+
+The read data of ``RATIO`` gains bit 8. The 1.1 next state of
+``reg_rdata[8]`` is an AO32 whose first term takes the read value of bit 8
+(``eco_net5916``) with the read enable. The RATIO address decode is a full
+10-bit compare (``_11975_``, ``reg_addr`` = 4).
+
+* ``read_value[8]`` = ``eco_net5916`` or (``_11975_`` and ``reject_single``).
+* In cells: AO22 with (``_11975_``, ``reject_single``) and (``eco_net5916``,
+  ``eco_net5916``), wired to the AO32's A1 in place of ``eco_net5916``.
+
+The ratio test of 1.1 is the AO32 ahead of ``u_tracker.result_pass``, which
+gives ``end_valid`` and not ``none`` and (``single`` or the compare), and
+holds ``result_pass`` otherwise. Its third input is ``end_valid``
+(``net417``). The complement of ``single``, some bit of ``end_second``
+below the ``DISTANCE_NONE`` value, is the net ``_33090_``.
+
+* The new value is 0 when ``end_valid``, ``single`` and
+  ``cfg_reject_single`` all hold, and that of 1.1 otherwise. Since the AO32
+  holds ``result_pass`` only when ``end_valid`` is low, the term is cut at
+  its third input: ``A3`` = ``end_valid`` and (not ``single`` or not
+  ``cfg_reject_single``).
+* In cells: OAI21 with (``_33090_``, ``QN``) and ``net417``, then INV, wired
+  to the AO32's A3 in place of ``net417``.
+
+The term goes on the valid input rather than on the compare, because the
+compare (a 30-bit product of ``cfg_ratio`` and ``end_second``) is the long
+path into ``result_pass``, while ``end_valid`` and the ``end_second`` bits
+come straight from registers. A landmark with no candidate has
+``DISTANCE_NONE`` in both distances, so it is single, and it still fails
+through the AO32's first input. A landmark with two candidates has a
+``end_second`` below ``DISTANCE_NONE``, because the largest distance is
+0x3F8040, so it is never taken for single.
+
+16.3 Spares of the change
+-------------------------
+
+The fix takes ten spares from three clusters. Each sits beside the pins it
+drives and takes its inputs from nets near it. The following table gives
+the spares, their function, their inputs and the pins that they drive, with
+the distance from the spare to the farthest of those pins (Manhattan,
+centre to centre, in the placed 1.2 database). QN is the spare
+flip-flop's output of the same cluster.
+
+=======================  =======================  =========================================  =================================  ========
+Spare                    Function                 Inputs                                     Drives                             Distance
+=======================  =======================  =========================================  =================================  ========
+``spare_5_4_sdfhx1_1``   ``reject_single``        D from own OAI22                           own OAI22 and INVx4                3 um
+``spare_5_4_nand2x1_0``  written bit 8, inverted  ``_12152_``, ``net2149``                   own OAI22                          2 um
+``spare_5_4_oai22x1_0``  next state               ``_12116_``, NAND2, ``_12114_``, QN        own flip-flop                      3 um
+``spare_5_4_invx4_0``    ``reject_single``        QN                                         own AO22, NAND2 of cluster 7_3     87 um
+``spare_5_4_ao22x1_0``   ``read_value[8]``        ``_11975_``, INVx4, ``eco_net5916`` twice  AO32 of ``reg_rdata[8]``           12 um
+``spare_7_3_sdfhx1_1``   ``cfg_reject_single``    D from own OAI22                           own OAI22, OAI21 of cluster 8_3    28 um
+``spare_7_3_nand2x1_0``  copied bit, inverted     INVx4 of cluster 5_4, ``net2853``          own OAI22                          1 um
+``spare_7_3_oai22x1_0``  next state               ``net1381``, NAND2, ``net6024``, QN        own flip-flop                      2 um
+``spare_8_3_oai21x1_0``  valid kept, inverted     ``_33090_``, QN, ``net417``                own INVx1                          3 um
+``spare_8_3_invx1_0``    valid kept               OAI21                                      A3 of the AO32 of ``result_pass``  8 um
+=======================  =======================  =========================================  =================================  ========
+
+The two flip-flops keep their leaves, scan enables and places in their
+chains. ``spare_5_4_sdfhx1_1`` is on ``clknet_leaf_98``, beside the
+``ratio_threshold`` registers on leaf 99, and ``spare_7_3_sdfhx1_1`` on
+``clknet_leaf_201``, near the ``cfg_ratio`` registers on leaf 207. Only the
+INVx4 of ``reject_single`` drives a long way, from the control unit to the
+copy register, once a frame, and both ends of that path are registers of
+one clock with a whole cycle.
+
+16.4 Size of the change
+-----------------------
+
+No cell is added, removed, moved or resized. The changed nets are the eight
+new output nets of the spares, the scan outputs of the two flip-flops,
+which gain functional loads, the eleven 1.2 nets that gain or lose a pin
+(``_12152_``, ``net2149``, ``_12116_``, ``_12114_``, ``_11975_``,
+``eco_net5916``, ``net2853``, ``net1381``, ``net6024``, ``_33090_`` and
+``net417``) and the tie nets that lose the spare inputs, up to three in each
+of the three clusters. The estimate is therefore 30 nets rerouted, and the
+sign-off bound twice that, 60.
