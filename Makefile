@@ -340,3 +340,4 @@ include flow/analysis.mk
 include tools/checks.mk
 include flow/eco1/eco1.mk
 include flow/base2/base2.mk
+include flow/metal3/metal3.mk

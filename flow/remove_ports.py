@@ -13,6 +13,8 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--top", required=True)
     parser.add_argument("--port", action="append", required=True)
+    parser.add_argument("--rename", action="append", default=[], metavar="CELL=NAME",
+                        help="cell given another instance name")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
 
@@ -40,6 +42,14 @@ def main():
         wire = f"wire{match.group(1) or ''} {port};"
         text = text[:match.start()] + wire + text[match.end():]
         end += len(wire) - (match.end() - match.start())
+
+    # instance names, written escaped as the netlist has them
+    for pair in arguments.rename:
+        old, new = pair.split("=", 1)
+        instance = re.compile(r"(^\s*\S+\s+)\\?" + re.escape(old) + r"(\s+\()", re.M)
+        text, count = instance.subn(lambda match: match.group(1) + "\\" + new + " " + match.group(2).lstrip(), text)
+        if count != 1:
+            sys.exit(f"{arguments.netlist}: {count} cells named {old}")
 
     with open(arguments.out, "w") as result:
         result.write(text)

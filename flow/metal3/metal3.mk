@@ -1,0 +1,111 @@
+# ============================================================================
+# metal3.mk
+# Release 1.3 single-candidate reject, metal-only on release 1.2
+# ============================================================================
+
+# The 1.3 sources are a copy of the frozen ones with the patches of 1.1 and
+# then those of eco/metal3 applied. The change itself is a metal-only stage
+# on the routed database of 1.2, and its results stand under METAL3_FLOW in
+# the places of those of 1.0 under build/flow.
+METAL3_DIR     = build/metal3
+METAL3_SRC     = $(METAL3_DIR)/src
+METAL3_FLOW    = $(METAL3_DIR)/flow
+METAL3_PATCHES = $(ECO1_PATCHES) $(wildcard eco/metal3/rtl.patch eco/metal3/model.patch eco/metal3/bench.patch)
+METAL3_DESIGN  = $(METAL3_SRC)/design.json
+METAL3_RTL     = $(addprefix $(METAL3_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+
+.PHONY: metal3-sources metal3-synth metal3 metal3-equivalence
+
+ifeq ($(BUILD),build/flow)
+
+# ---------------------------------------------------------------- patched sources
+METAL3_SOURCE_STAMP = $(METAL3_DIR)/sources.sha256
+
+$(METAL3_SOURCE_STAMP): FORCE
+	$(call stamp,$@,$(ECO1_SOURCES) $(METAL3_PATCHES) flow/eco1/design.py,)
+
+$(METAL3_DESIGN): $(METAL3_SOURCE_STAMP)
+	rm -rf $(METAL3_SRC)
+	mkdir -p $(METAL3_SRC)
+	cp -r rtl tb model tests design.json pytest.ini $(METAL3_SRC)/
+	rm -rf $(METAL3_SRC)/tests/cases
+	set -e; for patch in $(METAL3_PATCHES); do patch -d $(METAL3_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
+	cd $(METAL3_SRC) && $(PYTHON) tests/gen_cases.py
+	$(PYTHON) flow/eco1/design.py --design design.json --root $(METAL3_SRC) --out $@
+
+metal3-sources: $(METAL3_DESIGN)
+
+# ---------------------------------------------------------------- synthesis of the 1.3 RTL
+METAL3_SYNTH = $(METAL3_FLOW)/synth/$(DESIGN).v
+
+metal3-synth: $(METAL3_DESIGN)
+	$(MAKE) BUILD=$(METAL3_FLOW) RTL_FILES="$(METAL3_RTL)" synth
+
+$(METAL3_SYNTH): metal3-synth ;
+
+# ---------------------------------------------------------------- metal-only change on the routed 1.2 database
+METAL3_STAGE   = $(METAL3_FLOW)/eco
+METAL3_DB      = $(METAL3_STAGE)/7_eco.odb
+METAL3_DEF     = $(METAL3_STAGE)/7_eco.def
+METAL3_GDS     = $(METAL3_STAGE)/7_eco.gds
+METAL3_NETLIST = $(METAL3_STAGE)/7_eco.v
+METAL3_STAMP   = $(METAL3_STAGE)/inputs.sha256
+METAL3_FILES   = tools/stage.tcl flow/metal3/reroute.tcl flow/metal3/splice.py flow/metal3/final.tcl flow/views.tcl flow/timing.tcl flow/gds_merge.py constraints/shift.sdc
+METAL3_VARS    = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CELL_GDS) $(GDS_LAYERS) $(GDS_MACRO_CELLS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(METAL3_STAMP): $(BASE2_FINAL_GDS) FORCE
+	$(call stamp,$@,$(BASE2_DEF) $(BASE2_NETLIST) $(METAL3_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(METAL3_VARS))
+
+$(METAL3_DB): $(METAL3_STAMP) $(FAST_MACRO_LIBS)
+	$(call run,$(METAL3_STAGE)/reroute.log,env STAGE_DIR=$(METAL3_STAGE) INPUT_DB=$(BASE2_DB) CORNERS="$(CTS_CORNERS)" \
+	    $(call layout,flow/metal3/reroute.tcl))
+	$(PYTHON) flow/metal3/splice.py --start $(BASE2_DEF) --patched $(METAL3_STAGE)/patched.def \
+	    --routed $(METAL3_STAGE)/routed.def --nets $(METAL3_STAGE)/changed_nets.txt --out $(METAL3_DEF) \
+	    | tee $(METAL3_STAGE)/splice.txt
+	$(call run,$(METAL3_STAGE)/final.log,env STAGE_DIR=$(METAL3_STAGE) CORNERS="$(CTS_CORNERS)" \
+	    $(call layout,flow/metal3/final.tcl))
+	$(call timing,$@,$(METAL3_STAGE),extracted)
+
+$(METAL3_GDS): $(METAL3_DB)
+	$(call run,$(METAL3_STAGE)/gds.log,$(PYTHON_EXE) flow/gds_merge.py --def $(METAL3_DEF) --layers $(GDS_LAYERS) \
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --macro-cells $(GDS_MACRO_CELLS) \
+	    --top $(DESIGN) --out $@)
+
+METAL3_FINAL_GDS = $(METAL3_FLOW)/final/$(DESIGN).gds
+
+$(METAL3_FINAL_GDS): $(METAL3_GDS)
+	@mkdir -p $(dir $@)
+	cp $(METAL3_DEF) $(METAL3_FLOW)/final/$(DESIGN).def
+	cp $(METAL3_NETLIST) $(METAL3_FLOW)/final/$(DESIGN).v
+	cp $(METAL3_GDS) $@
+	cp $(BASE2_STAGE)/stitch.txt $(METAL3_STAGE)/stitch.txt
+
+metal3: $(METAL3_FINAL_GDS)
+
+# ---------------------------------------------------------------- equivalence with the 1.3 RTL
+# The used spare flip-flops keep their names in the layout. The check's
+# copy of the netlist gives them the names of their RTL registers, so that
+# the two registers are matched by name like every other.
+METAL3_EQUIVALENCE = $(METAL3_DIR)/equivalence
+METAL3_REFERENCE   = $(METAL3_EQUIVALENCE)/reference/reference.v
+METAL3_REGISTERS   = spare_5_4_sdfhx1_1=u_ctrl.reject_single$$_DFFE_PP_ spare_7_3_sdfhx1_1=u_ctrl.cfg_reject_single$$_DFFE_PP_
+
+$(METAL3_REFERENCE): RTL_FILES = $(METAL3_RTL)
+$(METAL3_REFERENCE): $(METAL3_DESIGN)
+	@mkdir -p $(dir $@)
+	$(call run,$(METAL3_EQUIVALENCE)/reference.log,$(call reference,$@))
+
+$(METAL3_EQUIVALENCE)/verdict.txt: $(METAL3_REFERENCE) $(METAL3_FINAL_GDS) $(EQUIVALENCE_FILES)
+	@rm -rf $@ $(METAL3_EQUIVALENCE)/inputs
+	@mkdir -p $(METAL3_EQUIVALENCE)/inputs
+	cp $(METAL3_REFERENCE) $(METAL3_REFERENCE).boxes $(METAL3_EQUIVALENCE)/inputs/
+	$(PYTHON) flow/remove_ports.py --netlist $(METAL3_NETLIST) --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) \
+	    $(addprefix --rename ,$(METAL3_REGISTERS)) --out $(METAL3_EQUIVALENCE)/inputs/netlist.v
+	cp -r $(METAL3_FLOW)/synth/stages $(METAL3_EQUIVALENCE)/inputs/stages
+	$(call equivalence_job,$(METAL3_EQUIVALENCE)/job.yaml)
+	$(call run,$(METAL3_EQUIVALENCE)/equivalence.log,$(call equivalence,$(METAL3_EQUIVALENCE)))
+	$(call equivalence_verdict,$(METAL3_EQUIVALENCE)/equivalence.log) | tee $@
+
+metal3-equivalence: $(METAL3_EQUIVALENCE)/verdict.txt
+
+endif
