@@ -17,7 +17,9 @@ asynchronous to ``clk``. This document defines every port, record, register
 and access rule that can be observed from outside the macro. A testbench
 written from this document alone must be able to predict every output.
 From release 1.1 on, the register ``DIST_MAX`` sets a ceiling on the distance
-of a pair record (Section 5.4). At its reset value the macro behaves as
+of a pair record (Section 5.4). From release 1.3 on, the bit
+``RATIO.REJECT_SINGLE`` makes a landmark with exactly one candidate fail the
+ratio test (Section 5.2). At the reset values of both the macro behaves as
 release 1.0.
 
 Bit fields are written ``[msb:lsb]``. Fixed-point formats are written Qm.n,
@@ -280,9 +282,12 @@ smaller than d1 replaces the best, and the old best becomes the second. A
 distance equal to or greater than d1 and strictly smaller than d2 replaces the
 second. Ties therefore keep the candidate seen first.
 
-A landmark passes the ratio test when it has exactly one candidate, or when
-it has two or more and 256 * d1 <= RATIO * d2. A landmark with no candidate
-fails.
+A landmark with two or more candidates passes the ratio test when
+256 * d1 <= r * d2, with r the ratio threshold of ``RATIO``. A landmark with
+exactly one candidate passes when ``RATIO.REJECT_SINGLE`` is 0 and fails
+when it is 1. A landmark with no candidate fails. ``REJECT_SINGLE`` does not
+act on the conflict table, so the keypoint of a landmark that it refuses is
+not given to another landmark (Section 5.3).
 
 5.3 Conflict table
 ------------------
@@ -322,7 +327,7 @@ Offset   Name         Access  Reset     Fields
 0x004    CTRL         RW      0         [0] ENABLE, [1] ABORT, [5:4] INSTANCE
 0x008    GRID         RW      66        [2:0] SX, [6:4] SY
 0x00C    GATE_THR     RW      0         [15:0] Mahalanobis threshold, unsigned Q12.4
-0x010    RATIO        RW      0         [7:0] ratio threshold r
+0x010    RATIO        RW      0         [7:0] ratio threshold r, [8] REJECT_SINGLE
 0x014    STATUS       RO/W1C  0         [0] LOAD_DONE, [1] FRAME_DONE, [2] ABORTING,
                                         [5:4] PHASE (0 Load, 1 Match, 2 Final, 3 Done)
 0x018    IRQ_EN       RW      0         [0] interrupt enable
@@ -357,7 +362,8 @@ or of the write that changes either bit, and it is low while the fabric side
 is in reset.
 
 ``DIST_MAX`` takes any value from 0 to 0x3FFFFF. A frame uses the value
-copied at its Load entry (Section 4.1).
+copied at its Load entry (Section 4.1). ``RATIO.REJECT_SINGLE`` is copied
+with the ratio threshold in the same way.
 
 6.3 Bus rules
 -------------
@@ -381,10 +387,14 @@ Case                                            Outcome
 Counter read while the engine updates it        Either the old or the new value; the order is free
 ``FRAME_DONE`` cleared while the frame runs     No effect; the bit is set only in Done
 Configuration register written during a frame   Takes effect at the next Load (Section 4.1)
-Configuration register written during an abort  Takes effect at the Load that ends the abort or
-                                                at the one after; the order is free. A value
-                                                for the restarted frame must be written before
-                                                the abort
+Configuration register written during an abort  Takes effect at the Load that ends the abort
+                                                when the write completes before the
+                                                end-of-frame record that the abort waits for is
+                                                taken, and at the Load after it when its address
+                                                phase follows the rise of ``kp_ready`` in the
+                                                first. Between the two, at either Load; the
+                                                order is free. A value for the restarted frame
+                                                must be written before the abort
 ``INSTANCE`` written while enabled              Ignored
 Abort written in Final or Done                  Ignored; the frame completes
 Own landmark beats during Load                  Held in the slots and matched in Match
