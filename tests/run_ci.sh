@@ -54,6 +54,13 @@ step base2_config  signoff run signoff/mantella_fmu_base2.toml --only lock,desig
                        --out build/signoff/ci-base2 -j "$THREADS"
 step base2_coverage python3 -m pytest -q -p no:cacheprovider tests/test_spare_coverage.py
 
+# ---------------------------------------------------------------- function of release 1.3
+# The 1.3 patches on top of those of 1.1, with their own configuration.
+step metal3_sources  make metal3-sources
+step metal3_model    bash -c 'cd build/metal3/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
+step metal3_function signoff run signoff/mantella_fmu_metal3.toml --only lock,design,bench,mutants,coverage \
+                         --out build/signoff/ci-metal3-function -j "$THREADS"
+
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture
 step equivalence  make THREADS="$THREADS" equivalence
