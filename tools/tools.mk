@@ -54,5 +54,7 @@ comma               := ,
 liberty_list         = $(subst $(space),$(comma)$(space),$(strip $(SLOW_LIBS) $(MACRO_LIBS)))
 equivalence_job      = sed -e 's|@TOP@|$(DESIGN)|' -e 's|@LIBERTY_FILES@|$(liberty_list)|' \
                        -e 's|@THREADS@|$(THREADS)|' -e 's|@WALL@|$(EQUIVALENCE_WALL)|' $(EQUIVALENCE_JOB) > $(1)
+# Between two netlists the synthesis stages give no hints.
+equivalence_netlist_job = $(call equivalence_job,$(1)) && sed -i '/^hints:/d' $(1)
 equivalence          = (cd "$$(realpath $(1))" && eqcheck --config job.yaml)
 equivalence_verdict  = grep -o 'Verdict: .*' $(1)
