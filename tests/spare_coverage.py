@@ -40,12 +40,16 @@ def main():
     parser.add_argument("--types", nargs="+", required=True, help="spare cell masters")
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--skip", default="", help="masters left out, a regular expression")
+    parser.add_argument("--used", help="spares that a fix has wired, one a line, counted as logic")
     parser.add_argument("--distance", type=float, required=True, help="largest distance in um, Manhattan")
     parser.add_argument("--type-distance", nargs="*", default=[], metavar="MASTER=UM",
                         help="a largest distance of its own for a spare type")
     arguments = parser.parse_args()
 
     masters = read_masters(arguments.lefs)
+    used = set()
+    if arguments.used:
+        used = {line.split()[0] for line in open(arguments.used) if line.strip()}
     text = open(arguments.def_file).read()
     units_match = UNITS.search(text)
     if not units_match:
@@ -62,7 +66,8 @@ def main():
             continue
         width, height = masters[master]["size"]
         centre = (int(x) / units + width / 2, int(y) / units + height / 2)
-        if name.replace("\\", "").startswith(arguments.prefix):
+        plain = name.replace("\\", "")
+        if plain.startswith(arguments.prefix) and plain not in used:
             if master in spares:
                 spares[master].append(centre)
             continue
@@ -75,6 +80,9 @@ def main():
         sys.exit(f"masters without a LEF: {' '.join(sorted(unknown))}")
     if not cells:
         sys.exit(f"{arguments.def_file}: no standard cells found")
+    missing = used - {name.replace("\\", "") for name in names}
+    if missing:
+        sys.exit(f"used spares not in the DEF: {' '.join(sorted(missing))}")
 
     limits = {master: arguments.distance for master in arguments.types}
     for entry in arguments.type_distance:
@@ -85,7 +93,7 @@ def main():
 
     points = numpy.array(cells)
     failed = False
-    print(f"{len(cells)} standard cells")
+    print(f"{len(cells)} standard cells, {len(used)} of them used spares")
     print(f"{'spare type':<26} {'count':>5} {'limit um':>9} {'worst um':>9} {'mean um':>8} {'over':>6}  worst cell")
     for master in arguments.types:
         limit = limits[master]

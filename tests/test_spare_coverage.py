@@ -76,3 +76,20 @@ def test_missing_type_fails(tmp_path):
 def test_unknown_master_fails(tmp_path):
     write_def(tmp_path / "unknown.def", NEAR + [("u_other", "NOT_A_CELL", 0, 0)])
     assert run(tmp_path / "unknown.def").returncode != 0
+
+
+def test_used_spare_is_not_free(tmp_path):
+    # the only NAND2 spare in reach is used by a fix, and a second one lies far away
+    components = NEAR + [("spare_5_0_nand2x1_0", "NAND2x1_ASAP7_75t_L", 180000, 90000)]
+    write_def(tmp_path / "used.def", components)
+    assert run(tmp_path / "used.def").returncode == 0
+    (tmp_path / "used.txt").write_text("spare_0_0_nand2x1_0\n")
+    result = run(tmp_path / "used.def", extra=["--used", str(tmp_path / "used.txt")])
+    assert result.returncode == 1
+    assert "1 of them used spares" in result.stdout
+
+
+def test_unknown_used_spare_fails(tmp_path):
+    write_def(tmp_path / "near.def", NEAR)
+    (tmp_path / "used.txt").write_text("spare_9_9_nand2x1_0\n")
+    assert run(tmp_path / "near.def", extra=["--used", str(tmp_path / "used.txt")]).returncode != 0

@@ -176,3 +176,12 @@ write_def $stage_dir/routed.def
 set listing [open $stage_dir/changed_nets.txt w]
 puts $listing [join [lsort [dict keys $changed_names]] \n]
 close $listing
+
+set used {}
+foreach {pin_name net_name} $connections {
+    set cell [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+    if {[string match spare_* $cell]} { dict set used $cell 1 }
+}
+set listing [open $stage_dir/used_spares.txt w]
+puts $listing [join [lsort [dict keys $used]] \n]
+close $listing
