@@ -14,21 +14,27 @@ def   = "build/metal3/flow/final/mantella_fmu.def"
 gds   = "build/metal3/flow/final/mantella_fmu.gds"
 
 # ---------------------------------------------------------------- frozen release
+# Release 1.3 is a metal-only change of the routed release 1.2. Its cells,
+# fill and decap stand where 1.2 has them, and only the wires and vias of
+# the nets that the fix rewires change. The fix reroutes each of those nets
+# whole on M2 to M7, so the layers that keep their shapes are those that
+# hold only the power grid: M8 and M9 with the vias V7 and V8 below them.
 [frozen]
-start  = "build/flow/final/mantella_fmu.def"
-keep   = ["ports", "pins", "pin_order", "outline", "placement"]
-# The gates of the read-data multiplexer, whose function the change widens
-# by DIST_MAX, replaced by new ones (flow/eco1/removed.py lists them).
-except = [
-    "_35959_", "_35962_", "_35968_", "_35976_", "_35997_", "_35998_", "_35999_", "_36019_",
-    "_36020_", "_36021_", "_36022_", "_36024_", "_36025_", "_36026_", "_36029_", "_36030_",
-    "_36031_", "_36032_", "_36033_", "_36034_", "_36035_", "_36037_", "_36038_", "_36039_",
-    "_36040_", "_36041_", "_36042_", "_36043_", "_36045_", "_36046_", "_36047_", "_36048_",
-    "_36049_", "_36050_", "_36051_", "_36053_", "_36054_", "_36055_", "_36056_", "_36057_",
-    "_36058_", "_36059_", "_36061_", "_36062_", "_36063_", "_36065_", "_36068_", "_36069_",
-    "_36070_", "_36072_", "_36073_", "_36074_", "_36076_", "_36077_",
-]
-reason = "release 1.1 is an ECO on the routed database of release 1.0, whose abstract, pin order and cell places the chip has taken"
+start  = "build/base2/flow/final/mantella_fmu.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "base_layers"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "release 1.3 may change only the metal of the routed release 1.2, whose base layers the chip has frozen; M8 and M9 with V7 and V8 carry only the power grid, which the fix does not touch"
+
+# ---------------------------------------------------------------- released views
+# The LEF and the Liberty models of release 1.3, as committed, against those
+# that make metal3-views has just built.
+[[rebuilt]]
+committed = "views/1.3/*.lef"
+built     = "build/metal3/views/*.lef"
+
+[[rebuilt]]
+committed = "views/1.3/*.lib"
+built     = "build/metal3/views/*.lib"
 
 # ---------------------------------------------------------------- modes
 [[mode]]
@@ -101,19 +107,24 @@ from   = ["u_bridge.reg_addr", "u_bridge.reg_write", "u_bridge.reg_wdata", "u_ct
 reason = "held stable from before the request rises until after the acknowledge falls, and sampled only behind the synchronized request or acknowledge"
 
 # ---------------------------------------------------------------- change bounds
-# Twice the change's estimate, derived in the run record of the ECO.
+# A metal-only change adds, removes, moves and resizes no cell. The bound on
+# rerouted nets is twice the estimate of the specification, Section 16.4.
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
 [[goal]]
 figure = "cells_moved"
 max    = 0
 
 [[goal]]
-figure = "cells_added"
-max    = 536
-
-[[goal]]
-figure = "cells_removed"
-max    = 92
+figure = "cells_resized"
+max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 1072
+max    = 60
