@@ -60,7 +60,9 @@ def main():
     names = []
     spares = {master: [] for master in arguments.types}
     unknown = set()
+    placed = set()
     for name, master, x, y, orient in COMPONENT.findall(text):
+        placed.add(name.replace("\\", ""))
         if master not in masters:
             unknown.add(master)
             continue
@@ -80,7 +82,7 @@ def main():
         sys.exit(f"masters without a LEF: {' '.join(sorted(unknown))}")
     if not cells:
         sys.exit(f"{arguments.def_file}: no standard cells found")
-    missing = used - {name.replace("\\", "") for name in names}
+    missing = used - placed
     if missing:
         sys.exit(f"used spares not in the DEF: {' '.join(sorted(missing))}")
 

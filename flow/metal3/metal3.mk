@@ -127,7 +127,7 @@ metal3-release-views: metal3-views
 # them the names of their RTL registers.
 METAL3_EQUIVALENCE = $(METAL3_DIR)/equivalence
 METAL3_REFERENCE   = $(METAL3_EQUIVALENCE)/reference/reference.v
-METAL3_REGISTERS   = spare_5_4_sdfhx1_1=u_ctrl.reject_single$$_DFFE_PP_ spare_7_3_sdfhx1_1=u_ctrl.cfg_reject_single$$_DFFE_PP_
+METAL3_REGISTERS   = spare_6_4_sdfhx1_1=u_ctrl.reject_single$$_DFFE_PP_ spare_8_3_sdfhx1_0=u_ctrl.cfg_reject_single$$_DFFE_PP_
 
 $(METAL3_REFERENCE): RTL_FILES = $(METAL3_RTL)
 $(METAL3_REFERENCE): $(METAL3_DESIGN)
@@ -165,7 +165,7 @@ metal3-equivalence-fault: $(METAL3_EQUIVALENCE)/layout/verdict.txt
 	@rm -rf $(METAL3_EQUIVALENCE)/fault
 	@mkdir -p $(METAL3_EQUIVALENCE)/fault
 	cp -r $(METAL3_EQUIVALENCE)/layout/inputs $(METAL3_EQUIVALENCE)/layout/job.yaml $(METAL3_EQUIVALENCE)/fault/
-	sed -i -e '/spare_5_4_oai22x1_0 (/,/;/{s/\.A1(_12116_)/.A1(swap)/;s/\.B1(_12114_)/.B1(_12116_)/;s/\.A1(swap)/.A1(_12114_)/}' \
+	sed -i -e '/spare_6_4_oai22x1_0 (/,/;/{s/\.A1(_12116_)/.A1(swap)/;s/\.B1(_12114_)/.B1(_12116_)/;s/\.A1(swap)/.A1(_12114_)/}' \
 	    $(METAL3_EQUIVALENCE)/fault/inputs/netlist.v
 	! cmp -s $(METAL3_EQUIVALENCE)/fault/inputs/netlist.v $(METAL3_EQUIVALENCE)/layout/inputs/netlist.v
 	if $(call equivalence,$(METAL3_EQUIVALENCE)/fault) > $(METAL3_EQUIVALENCE)/fault/equivalence.log 2>&1; then \

@@ -33,41 +33,40 @@ set drivers {
     net6024      rebuffer6155/Y
     _33090_      remap4309/Y
     net417       rebuffer417/Y
-    spare_5_4_sdfhx1_1_scan  spare_5_4_sdfhx1_1/QN
-    spare_7_3_sdfhx1_1_scan  spare_7_3_sdfhx1_1/QN
+    spare_6_4_sdfhx1_1_scan  spare_6_4_sdfhx1_1/QN
+    spare_8_3_sdfhx1_0_scan  spare_8_3_sdfhx1_0/QN
 }
 
 set connections {
-    spare_5_4_nand2x1_0/A    _12152_
-    spare_5_4_nand2x1_0/B    net2149
-    spare_5_4_nand2x1_0/Y    metal3_written_n
-    spare_5_4_oai22x1_0/A1   _12116_
-    spare_5_4_oai22x1_0/A2   metal3_written_n
-    spare_5_4_oai22x1_0/B1   _12114_
-    spare_5_4_oai22x1_0/B2   spare_5_4_sdfhx1_1_scan
-    spare_5_4_oai22x1_0/Y    metal3_reject_next
-    spare_5_4_sdfhx1_1/D     metal3_reject_next
-    spare_5_4_invx4_0/A      spare_5_4_sdfhx1_1_scan
-    spare_5_4_invx4_0/Y      metal3_reject_single
-    spare_5_4_ao22x1_0/A1    _11975_
-    spare_5_4_ao22x1_0/A2    metal3_reject_single
-    spare_5_4_ao22x1_0/B1    eco_net5916
-    spare_5_4_ao22x1_0/B2    eco_net5916
-    spare_5_4_ao22x1_0/Y     metal3_read_value_8
+    spare_6_4_nand2x1_0/A    _12152_
+    spare_6_4_nand2x1_0/B    net2149
+    spare_6_4_nand2x1_0/Y    metal3_written_n
+    spare_6_4_oai22x1_0/A1   _12116_
+    spare_6_4_oai22x1_0/A2   metal3_written_n
+    spare_6_4_oai22x1_0/B1   _12114_
+    spare_6_4_oai22x1_0/B2   spare_6_4_sdfhx1_1_scan
+    spare_6_4_oai22x1_0/Y    metal3_reject_next
+    spare_6_4_sdfhx1_1/D     metal3_reject_next
+    spare_6_4_invx4_0/A      spare_6_4_sdfhx1_1_scan
+    spare_6_4_invx4_0/Y      metal3_reject_single
+    spare_6_4_ao22x1_0/A1    _11975_
+    spare_6_4_ao22x1_0/A2    metal3_reject_single
+    spare_6_4_ao22x1_0/B1    eco_net5916
+    spare_6_4_ao22x1_0/B2    eco_net5916
+    spare_6_4_ao22x1_0/Y     metal3_read_value_8
     _36627__eco6013/A1       metal3_read_value_8
 
-    spare_7_3_nand2x1_0/A    metal3_reject_single
-    spare_7_3_nand2x1_0/B    net2853
-    spare_7_3_nand2x1_0/Y    metal3_copied_n
-    spare_7_3_oai22x1_0/A1   net1381
-    spare_7_3_oai22x1_0/A2   metal3_copied_n
-    spare_7_3_oai22x1_0/B1   net6024
-    spare_7_3_oai22x1_0/B2   spare_7_3_sdfhx1_1_scan
-    spare_7_3_oai22x1_0/Y    metal3_copy_next
-    spare_7_3_sdfhx1_1/D     metal3_copy_next
-
+    spare_8_3_nand2x1_0/A    metal3_reject_single
+    spare_8_3_nand2x1_0/B    net2853
+    spare_8_3_nand2x1_0/Y    metal3_copied_n
+    spare_8_3_oai22x1_0/A1   net1381
+    spare_8_3_oai22x1_0/A2   metal3_copied_n
+    spare_8_3_oai22x1_0/B1   net6024
+    spare_8_3_oai22x1_0/B2   spare_8_3_sdfhx1_0_scan
+    spare_8_3_oai22x1_0/Y    metal3_copy_next
+    spare_8_3_sdfhx1_0/D     metal3_copy_next
     spare_8_3_oai21x1_0/A1   _33090_
-    spare_8_3_oai21x1_0/A2   spare_7_3_sdfhx1_1_scan
+    spare_8_3_oai21x1_0/A2   spare_8_3_sdfhx1_0_scan
     spare_8_3_oai21x1_0/B    net417
     spare_8_3_oai21x1_0/Y    metal3_valid_kept_n
     spare_8_3_invx1_0/A      metal3_valid_kept_n
