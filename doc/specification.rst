@@ -1524,35 +1524,52 @@ through the AO32's first input. A landmark with two candidates has a
 16.3 Spares of the change
 -------------------------
 
-The fix takes ten spares from three clusters. Each sits beside the pins it
-drives and takes its inputs from nets near it. The following table gives
-the spares, their function, their inputs and the pins that they drive, with
-the distance from the spare to the farthest of those pins (Manhattan,
-centre to centre, in the placed 1.2 database). QN is the spare
-flip-flop's output of the same cluster.
+The fix takes ten spares from two clusters. A spare gate must lie within
+35 um of the pins it drives (Section 15.2), and after the fix every logic
+gate and register must still lie within reach of a free spare of each type,
+so that a second fix in the same area finds its cells. The clusters nearest
+the cones, 5_4 beside the ``RATIO`` registers and 7_3 beside the copy
+registers, fail the second rule. With their gates used, 17 cells of the
+control unit lie up to 35.6 um from the next free NAND2 and 6 up to 36.0 um
+from the next free INVx4, because the clusters around them are far apart
+(Section 16.5). Clusters 6_4 and 8_3 have neighbours that cover their
+area, so the fix takes its gates there, and the check of Section 15.2 still
+passes with the used spares counted as logic.
+
+The following table gives the spares, their function, their inputs and
+the pins that they drive, with the distance from the spare to the farthest
+of those pins (Manhattan, centre to centre, in the placed 1.2 database). QN
+is the output of the spare flip-flop of the same cluster.
 
 =======================  =======================  =========================================  =================================  ========
 Spare                    Function                 Inputs                                     Drives                             Distance
 =======================  =======================  =========================================  =================================  ========
-``spare_5_4_sdfhx1_1``   ``reject_single``        D from own OAI22                           own OAI22 and INVx4                3 um
-``spare_5_4_nand2x1_0``  written bit 8, inverted  ``_12152_``, ``net2149``                   own OAI22                          2 um
-``spare_5_4_oai22x1_0``  next state               ``_12116_``, NAND2, ``_12114_``, QN        own flip-flop                      3 um
-``spare_5_4_invx4_0``    ``reject_single``        QN                                         own AO22, NAND2 of cluster 7_3     87 um
-``spare_5_4_ao22x1_0``   ``read_value[8]``        ``_11975_``, INVx4, ``eco_net5916`` twice  AO32 of ``reg_rdata[8]``           12 um
-``spare_7_3_sdfhx1_1``   ``cfg_reject_single``    D from own OAI22                           own OAI22, OAI21 of cluster 8_3    28 um
-``spare_7_3_nand2x1_0``  copied bit, inverted     INVx4 of cluster 5_4, ``net2853``          own OAI22                          1 um
-``spare_7_3_oai22x1_0``  next state               ``net1381``, NAND2, ``net6024``, QN        own flip-flop                      2 um
+``spare_6_4_sdfhx1_1``   ``reject_single``        D from own OAI22                           own OAI22 and INVx4                4 um
+``spare_6_4_nand2x1_0``  written bit 8, inverted  ``_12152_``, ``net2149``                   own OAI22                          1 um
+``spare_6_4_oai22x1_0``  next state               ``_12116_``, NAND2, ``_12114_``, QN        own flip-flop                      4 um
+``spare_6_4_invx4_0``    ``reject_single``        QN                                         own AO22, NAND2 of cluster 8_3     94 um
+``spare_6_4_ao22x1_0``   ``read_value[8]``        ``_11975_``, INVx4, ``eco_net5916`` twice  AO32 of ``reg_rdata[8]``           35 um
+``spare_8_3_sdfhx1_0``   ``cfg_reject_single``    D from own OAI22                           own OAI22 and OAI21                9 um
+``spare_8_3_nand2x1_0``  copied bit, inverted     INVx4 of cluster 6_4, ``net2853``          own OAI22                          2 um
+``spare_8_3_oai22x1_0``  next state               ``net1381``, NAND2, ``net6024``, QN        own flip-flop                      9 um
 ``spare_8_3_oai21x1_0``  valid kept, inverted     ``_33090_``, QN, ``net417``                own INVx1                          3 um
 ``spare_8_3_invx1_0``    valid kept               OAI21                                      A3 of the AO32 of ``result_pass``  8 um
 =======================  =======================  =========================================  =================================  ========
 
 The two flip-flops keep their leaves, scan enables and places in their
-chains. ``spare_5_4_sdfhx1_1`` is on ``clknet_leaf_98``, beside the
-``ratio_threshold`` registers on leaf 99, and ``spare_7_3_sdfhx1_1`` on
-``clknet_leaf_201``, near the ``cfg_ratio`` registers on leaf 207. Only the
-INVx4 of ``reject_single`` drives a long way, from the control unit to the
-copy register, once a frame, and both ends of that path are registers of
-one clock with a whole cycle.
+chains. ``spare_6_4_sdfhx1_1`` is on ``clknet_leaf_117`` and
+``spare_8_3_sdfhx1_0`` on ``clknet_leaf_187``, with 14.7 and 14.8 ps of hold
+room at FF in release 1.2. Only the INVx4 of ``reject_single`` drives a long
+way, from the control unit to the copy register, once a frame, and both
+ends of that path are registers of one clock with a whole cycle. The read
+value of bit 8 goes to cluster 6_4 and back, about 70 um, on a path with
+about 250 ps of slack at SS.
+
+No cell is added, so no repair buffer can be put in. Setup and hold on the
+changed paths are checked at SS and FF against the margins of Section 9.1,
+and a miss would be mended only with the spare buffers of the clusters in
+reach. The two flip-flops now capture function in place of a tied 0, so
+the test patterns must be generated again for release 1.3.
 
 16.4 Size of the change
 -----------------------
@@ -1563,5 +1580,5 @@ which gain functional loads, the eleven 1.2 nets that gain or lose a pin
 (``_12152_``, ``net2149``, ``_12116_``, ``_12114_``, ``_11975_``,
 ``eco_net5916``, ``net2853``, ``net1381``, ``net6024``, ``_33090_`` and
 ``net417``) and the tie nets that lose the spare inputs, up to three in each
-of the three clusters. The estimate is therefore 30 nets rerouted, and the
-sign-off bound twice that, 60.
+of the two clusters. The estimate is therefore 27 nets rerouted, and the
+sign-off bound twice that, 54.

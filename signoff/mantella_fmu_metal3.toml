@@ -127,4 +127,4 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 60
+max    = 54
