@@ -301,10 +301,10 @@ handoff: $(HANDOFF_LEF) liberty flow/handoff_tables.py
 	@ls -l $(HANDOFF_DIR)
 
 # ---------------------------------------------------------------- sign-off
-# Rebuilds releases 1.0, 1.1 and 1.2 from the RTL, writes the hand-off
+# Rebuilds releases 1.0, 1.1, 1.2 and 1.3 from the RTL, writes the hand-off
 # views, runs the project's own checks on the routed views and then the
-# whole sign-off run of 1.2. signoff-all does the same for 1.0 and 1.1, as
-# a release does.
+# whole sign-off run of 1.3. signoff-all does the same for 1.0, 1.1 and 1.2,
+# as a release does.
 signoff:
 	THREADS=$(THREADS) tests/run_signoff.sh
 

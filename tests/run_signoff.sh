@@ -9,9 +9,9 @@ cd "$(dirname "$0")/.."
 THREADS="${THREADS:-8}"
 SIGNOFF_THREADS="${SIGNOFF_THREADS:-12}"
 
-# Release 1.2 is built on 1.1 and 1.1 on 1.0, so every run builds all
-# three. Only 1.2 is signed off, with its exit criteria, unless --all asks
-# for the checks and sign-off of 1.0 and 1.1 too.
+# Release 1.3 is built on 1.2, 1.2 on 1.1 and 1.1 on 1.0, so every run
+# builds all four. Only 1.3 is signed off, with its exit criteria, unless
+# --all asks for the checks and sign-off of 1.0, 1.1 and 1.2 too.
 ALL=0
 if [ "${1:-}" = "--all" ]; then
     ALL=1
@@ -164,6 +164,7 @@ BASE2_CONFIG=signoff/mantella_fmu_base2.toml
 
 # ---------------------------------------------------------------- change, equivalence and views
 step base2_flow        make THREADS="$THREADS" base2 base2-equivalence
+if [ "$ALL" -eq 1 ]; then
 step base2_coverage    make THREADS="$THREADS" base2-coverage
 step base2_handoff     make THREADS="$THREADS" base2-handoff base2-views
 
@@ -205,6 +206,62 @@ step base2_criteria    python3 tests/exit_criteria.py --report build/signoff/man
                            --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
                            --chain $BASE2/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/base2_criteria.log"
+fi
+
+
+# ================================================================ release 1.3
+# The single-candidate reject is a metal-only change of the routed 1.2
+# database above, with the 1.3 RTL. The build lies under build/metal3 and is
+# signed off with its own configuration, against the synthesis of the 1.3
+# RTL.
+METAL3=build/metal3/flow
+METAL3_CONFIG=signoff/mantella_fmu_metal3.toml
+METAL3_RTL=$(python3 -c 'import json; print(" ".join("build/metal3/src/" + name for name in json.load(open("design.json"))["files"]))')
+
+# ---------------------------------------------------------------- change, equivalence and views
+step metal3_flow        make THREADS="$THREADS" metal3 metal3-equivalence
+step metal3_fault       make THREADS="$THREADS" metal3-equivalence-fault
+step metal3_coverage    make THREADS="$THREADS" metal3-coverage
+step metal3_handoff     make THREADS="$THREADS" metal3-handoff metal3-views
+
+# ---------------------------------------------------------------- floorplan, clocks and threshold voltages
+step metal3_routed      python3 flow/check_floorplan.py --def $METAL3/final/mantella_fmu.def \
+                            --plan $FLOW/floorplan/floorplan.json --lefs $LEFS --stage routed
+step metal3_bumps       python3 flow/bump_sources.py --def $METAL3/final/mantella_fmu.def \
+                            --out signoff/mantella_fmu.bumps.toml --check
+step metal3_clocks      python3 flow/check_clocks.py --summary $METAL3/eco/timing/func_slow_summary.txt \
+                            --clock clk hclk --max-insertion 350 --max-skew 80
+step metal3_slvt        python3 flow/cell_report.py --def $METAL3/final/mantella_fmu.def --lefs $LEFS --slvt-max 32
+
+# ---------------------------------------------------------------- simulations of the changed netlist
+step metal3_xcheck      make THREADS="$THREADS" xcheck XCHECK_RTL="$METAL3_RTL" \
+                            XCHECK_NETLIST=$METAL3/final/mantella_fmu.v CHECK_DIR=build/metal3/checks-routed
+step metal3_scan_shift  make THREADS="$THREADS" scan-shift SCAN_NETLIST=$METAL3/final/mantella_fmu.v \
+                            SCAN_STITCH=$METAL3/eco/stitch.txt CHECK_DIR=build/metal3/checks-routed
+
+# ---------------------------------------------------------------- abutment, models and analyses
+step metal3_twins       python3 flow/check_twins.py --lef $METAL3/handoff/mantella_fmu.lef --macro mantella_fmu
+step metal3_models      make -k THREADS="$THREADS" metal3-model-check
+step metal3_chain       make THREADS="$THREADS" metal3-chain-check
+step metal3_hold_budget make THREADS="$THREADS" metal3-hold-budget
+step metal3_chain_hops  make THREADS="$THREADS" metal3-chain-hops
+
+# ---------------------------------------------------------------- sign-off of 1.3
+metal3_signoff() {
+    signoff run "$METAL3_CONFIG" --out build/signoff/mantella_fmu_metal3 -j "$SIGNOFF_THREADS" || return 1
+    [ "$(python3 -c 'import json; print(json.load(open("build/signoff/mantella_fmu_metal3/report.json"))["verdict"])')" = PASS ]
+}
+step metal3_signoff     metal3_signoff
+grep -E '^SIGNOFF ' "$LOGS/metal3_signoff.log" | tail -n 1
+step metal3_hold_offset make THREADS="$THREADS" metal3-hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu_metal3
+
+# ---------------------------------------------------------------- exit criteria of 1.3
+MODELS=$METAL3/views/model_check
+step metal3_criteria    python3 tests/exit_criteria.py --report build/signoff/mantella_fmu_metal3/report.json \
+                            --twins "$LOGS/metal3_twins.log" \
+                            --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
+                            --chain $METAL3/views/chain_check/{ss,ff}_verdict.txt
+cat "$LOGS/metal3_criteria.log"
 
 echo
 if [ "$failed" -ne 0 ]; then
