@@ -286,10 +286,9 @@ Section 1 and are listed in the following table.
        Mantella-FMU Interface Specification, Section 7, gives both outcomes
        and asks for a value meant for the restarted frame to be written
        before the abort.
-     - No test. No run places a ``DIST_MAX`` write in the cycle of the
-       Load entry that ends an abort; the bench checks writes in Match and
-       Final and during a frame, and the outcome is left free by the
-       interface specification.
+     - bench test=abort of release 1.3 (row 36), which places a
+       ``DIST_MAX`` and a ``RATIO`` write in that cycle. Release 1.1 has no
+       such test.
    * - 29
      - In 1.0 ``hwdata[21:16]`` drive no cell and the Liberty models carry
        no arcs for them, so a top using the 1.0 models would never time
@@ -392,3 +391,142 @@ the scan hops into and out of the spares, the sibling buffers' parent nets
 and cells, the legalization and routing of the clusters beside the SRAMs,
 the coverage distances and the size figures against the ECO log, and the
 decap cells' metal against neighbouring pins and the cell figures.
+
+4 Release 1.3 change
+====================
+
+The release 1.3 plan, ``RATIO.REJECT_SINGLE`` made with the spares of
+release 1.2 (specification, Section 16), was reviewed before its stage was
+written, against the interface specification and the netlist of the routed
+1.2 database. Each 1.2 net that the plan names was evaluated over its whole
+input space from its cone in that netlist, except ``net6024``, whose 88
+inputs were sampled with 200,000 random vectors. The cases worked were a
+``RATIO`` write in the cycle of the Load entry that ends an abort, a core
+reset in mid-frame, a single-candidate landmark that is also the best
+landmark of its keypoint, landmarks with no and with two candidates, the
+used spare flip-flops' leaves, hold and chain places, the read path's
+crossing to ``hclk``, and the equivalence check's matching of a spare
+flip-flop to its RTL register. Later rows were found while the stage was
+built. The findings continue the numbering of Section 3 and are listed in
+the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 36
+     - A ``RATIO`` or ``DIST_MAX`` write whose access lands in the cycle of
+       the Load entry that ends an abort (row 28). The copy registers take
+       the old value in that cycle, as ``cfg_ratio`` does, so the restarted
+       frame runs with the old nine bits of ``RATIO`` and the frame after it
+       with the new ones.
+     - low
+     - None in the RTL. The Mantella-FMU Interface Specification, Section 7,
+       now states which writes reach the restarted frame and which miss it,
+       bounded by events at the ports, and leaves the outcome free only
+       between those bounds.
+     - bench test=abort, a sweep of the write over the Load entry for
+       both registers, with the frame after each point checked
+   * - 37
+     - A core reset in mid-frame with ``REJECT_SINGLE`` set. No failure: the
+       1.1 enables that the new registers take (``_12114_``, ``net6024``)
+       are high in reset and both NAND2 take ``rst_n``, so both registers
+       clear and a read of ``RATIO`` returns bit 8 as 0.
+     - none
+     - None needed.
+     - bench test=core_reset
+   * - 38
+     - A single-candidate landmark that is the best landmark of its
+       keypoint, with ``REJECT_SINGLE`` set. No failure: ``result_pass`` is
+       0 and feeds only the result word, so the conflict table still names
+       the landmark and another landmark with the same best keypoint is not
+       mutual and sends nothing (interface specification, Section 5.3).
+     - none
+     - The interface specification says that the rejected landmark keeps
+       its table entry.
+     - bench test=conflict, reject frames; model tests
+   * - 39
+     - A landmark with no candidate, with two candidates, or at the largest
+       distance 0x3F8040. No failure: with no candidate the AO32's first
+       input is low, and with two the second distance is below
+       ``DISTANCE_NONE`` (0x3FFFFF), so only a single candidate is taken
+       for single.
+     - none
+     - None needed.
+     - bench test=conflict, reject frames
+   * - 40
+     - The used spare flip-flops in shift and at FF. Their chain places,
+       leaves and scan enables stay, and no cell enters a chain, so the
+       chain order and its inversions are unchanged. Their scan outputs
+       gain two functional loads each, which slows the hops into their
+       chain successors. They now capture function in place of a tied 0, so
+       test patterns of 1.2 no longer hold.
+     - low
+     - The specification, Section 16.3, and the integration notes say that
+       the patterns must be generated again. The hops are timed with every
+       other path.
+     - scan shift simulation through every chain of the 1.3 netlist;
+       sign-off slack in shift mode
+   * - 41
+     - The read data's crossing to ``hclk``. No failure: the new AO22 lies
+       ahead of ``reg_rdata[8]``, which stays a ``clk`` register loaded on a
+       read access and held until the next, and ``reject_single`` changes
+       only on a write or in reset.
+     - none
+     - None needed.
+     - sign-off crossings; bench test=registers
+   * - 42
+     - Equivalence of the layout with the 1.3 RTL. The used spare
+       flip-flops keep their names, which the RTL registers do not have, and
+       a one-step proof of the layout against the 1.3 RTL ended without an
+       answer, also with the two names given, because the stages of the
+       1.3 synthesis give the checker no hints for logic that comes from the
+       synthesis of 1.1.
+     - medium
+     - The check's copy of the netlist gives the two flip-flops their RTL
+       names, and the proof takes two steps: the 1.3 synthesis against the
+       1.3 RTL, then the layout against the 1.3 synthesis. A copy with the
+       write enable and its complement swapped at the new OAI22 must fail.
+     - make metal3-equivalence and metal3-equivalence-fault; sign-off
+       equiv
+   * - 43
+     - The interface specification had no ``REJECT_SINGLE`` when the plan
+       was reviewed (Sections 5.2 and 6.1), and the model and bench patches
+       were not yet written.
+     - medium
+     - Sections 5.2, 6.1, 6.2 and 7 of the interface specification give the
+       field, and the patches are in ``eco/metal3``.
+     - bench test=registers, conflict, core_reset and abort
+   * - 44
+     - ``net417`` (14 loads), ``net2149`` (26) and ``net2853`` (17) gain a
+       pin, and the router routes a changed net whole, so the wire at every
+       one of their loads changes, not only at the new pin.
+     - low
+     - None in the stage. Every load is timed at SS and FF with the
+       extracted wires of the changed layout.
+     - sign-off slack; stage report of the changed ends
+   * - 45
+     - The plan named no metal or via layer for the frozen table. The
+       rerouted nets run on M2 to M7, and their vias put shapes on M1.
+     - low
+     - The frozen table keeps V7, M8, V8 and M9, which hold only the power
+       grid. A trial with every layer listed showed changes on M1 to M7 and
+       none above.
+     - sign-off frozen
+   * - 46
+     - The nearest clusters, 5_4 and 7_3, were first chosen. With their
+       gates used, 17 cells of the control unit lay up to 35.6 um from the
+       next free NAND2, 6 up to 36.0 um from the next INVx4, and 2 over
+       35 um from the next OAI22 and AO22, so a second fix there would not
+       find its cells in reach.
+     - medium
+     - The fix takes its gates from clusters 6_4 and 8_3, whose area other
+       clusters cover, and the coverage check counts the used spares as
+       logic. The spare plan for the next base is corrected in the
+       specification, Section 16.5.
+     - make metal3-coverage

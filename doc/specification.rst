@@ -1582,3 +1582,48 @@ which gain functional loads, the eleven 1.2 nets that gain or lose a pin
 ``net417``) and the tie nets that lose the spare inputs, up to three in each
 of the two clusters. The estimate is therefore 27 nets rerouted, and the
 sign-off bound twice that, 54.
+
+16.5 Spare plan for the next base
+---------------------------------
+
+The spare plan of Section 15.2 puts every cell within reach of one spare of
+each type, which serves one fix in an area. The fix of release 1.3 showed
+that a second fix in the same area may find its cells out of reach. With
+each cluster's spare of one type taken out in turn, the coverage check of
+Section 15.2 fails for 16 of the 31 clusters, as the following table gives
+for the worst type of each. The figures come from the routed 1.2 database,
+as ``make base2-coverage`` reports them.
+
+=======  =====================  ==========  ===============
+Cluster  Worst type             Worst (um)  Cells over 35 um
+=======  =====================  ==========  ===============
+0_2      XNOR2x1                36.9        4
+1_1      INVx4                  36.5        12
+2_0      XNOR2x1                44.6        205
+3_1      INVx1                  36.1        2
+4_0      INVx4                  37.3        11
+4_2      AO22x1                 38.4        27
+4_3      NOR2x1                 36.9        3
+4_4      BUFx4                  52.1        39
+5_0      OAI21x1                51.2        117
+5_1      NOR2x1                 37.7        36
+5_2      NAND2x1                36.6        15
+5_4      AOI21x1                36.7        13
+6_3      OAI21x1                38.7        26
+7_0      ICGx2                  42.6        20
+7_3      BUFx4                  36.3        21
+7_4      AOI21x1                46.4        9
+=======  =====================  ==========  ===============
+
+The other 15 clusters, 6_4 and 8_3 among them, leave every cell in reach
+when one of their spares is used, and the spare flip-flops stay within
+55.4 um of every register with any one of them used. After the fix of
+release 1.3, clusters 5_4 and 7_3 are the only cover of their area for the
+types that 6_4 and 8_3 gave up, so the next fix there leaves up to 515
+cells out of reach (``make metal3-coverage``). For the next base the
+coverage rule is therefore held with each spare taken out in turn. The 16
+clusters of the table get a second gate of each combinational type and a
+second clock gate, with one more tie cell, about 240 cells or 0.7% of the
+placed cells, or a cluster is added between those of the table where the
+logic leaves no room beside them. The reach of 35 um and the mix of types
+stay as they are.

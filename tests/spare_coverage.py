@@ -41,6 +41,8 @@ def main():
     parser.add_argument("--prefix", default="spare_")
     parser.add_argument("--skip", default="", help="masters left out, a regular expression")
     parser.add_argument("--used", help="spares that a fix has wired, one a line, counted as logic")
+    parser.add_argument("--take-out", action="store_true",
+                        help="also report, for each cluster, the coverage with one of its spares taken out")
     parser.add_argument("--distance", type=float, required=True, help="largest distance in um, Manhattan")
     parser.add_argument("--type-distance", nargs="*", default=[], metavar="MASTER=UM",
                         help="a largest distance of its own for a spare type")
@@ -59,6 +61,7 @@ def main():
     cells = []
     names = []
     spares = {master: [] for master in arguments.types}
+    spare_names = {master: [] for master in arguments.types}
     unknown = set()
     placed = set()
     for name, master, x, y, orient in COMPONENT.findall(text):
@@ -72,6 +75,7 @@ def main():
         if plain.startswith(arguments.prefix) and plain not in used:
             if master in spares:
                 spares[master].append(centre)
+                spare_names[master].append(plain)
             continue
         if arguments.skip and re.match(arguments.skip, master):
             continue
@@ -114,7 +118,34 @@ def main():
         print(f"{master:<26} {len(found):>5} {limit:>9.1f} {nearest[worst]:>9.1f} {nearest.mean():>8.1f} {over:>6}  {names[worst]}")
 
     print("spare coverage:", "FAIL" if failed else "pass")
+    if arguments.take_out:
+        take_out(points, spares, spare_names, limits)
     return 1 if failed else 0
+
+
+def take_out(points, spares, spare_names, limits):
+    # Each cluster's spare of a type is taken out in turn, as a fix would
+    # use it. The report judges nothing.
+    worst_of = {}
+    for master, places in spares.items():
+        distances = [numpy.abs(points - numpy.array(place)).sum(axis=1) for place in places]
+        for index, name in enumerate(spare_names[master]):
+            others = [distance for other, distance in enumerate(distances) if other != index]
+            if not others:
+                continue
+            nearest = numpy.min(numpy.array(others), axis=0)
+            over = int((nearest > limits[master]).sum())
+            cluster = name.rsplit("_", 2)[0]
+            entry = (float(nearest.max()), over, master)
+            if over and (cluster not in worst_of or entry > worst_of[cluster]):
+                worst_of[cluster] = entry
+    clusters = {name.rsplit("_", 2)[0] for names in spare_names.values() for name in names}
+    print()
+    print(f"with one spare taken out: {len(worst_of)} of {len(clusters)} clusters leave cells out of reach")
+    print(f"{'cluster':<16} {'worst type':<26} {'worst um':>9} {'over':>6}")
+    for cluster in sorted(worst_of):
+        distance, over, master = worst_of[cluster]
+        print(f"{cluster:<16} {master:<26} {distance:>9.1f} {over:>6}")
 
 
 if __name__ == "__main__":

@@ -93,3 +93,13 @@ def test_unknown_used_spare_fails(tmp_path):
     write_def(tmp_path / "near.def", NEAR)
     (tmp_path / "used.txt").write_text("spare_9_9_nand2x1_0\n")
     assert run(tmp_path / "near.def", extra=["--used", str(tmp_path / "used.txt")]).returncode != 0
+
+
+def test_take_out_names_the_only_cluster_in_reach(tmp_path):
+    # a second NAND2 far away covers nothing near the first cluster
+    components = NEAR + [("spare_5_0_nand2x1_0", "NAND2x1_ASAP7_75t_L", 180000, 90000)]
+    write_def(tmp_path / "single.def", components)
+    result = run(tmp_path / "single.def", extra=["--take-out"])
+    assert result.returncode == 0
+    assert "clusters leave cells out of reach" in result.stdout
+    assert "spare_0_0" in result.stdout.split("with one spare taken out")[1]

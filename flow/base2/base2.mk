@@ -109,7 +109,7 @@ base2-coverage: $(BASE2_FINAL_GDS)
 	$(PYTHON) tests/spare_coverage.py --def $(BASE2_FLOW)/final/$(DESIGN).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
 	    --types $(sort $(SPARE_CELLS) $(SPARE_TIE)) --skip '$(SPARE_UNCOUNTED)' --distance $(SPARE_DISTANCE) \
 	    --type-distance $(addsuffix =$(SPARE_FLOP_DISTANCE),$(filter SDF%,$(sort $(SPARE_CELLS)))) \
-	    | tee $(BASE2_STAGE)/coverage.txt
+	    --take-out | tee $(BASE2_STAGE)/coverage.txt
 
 # ---------------------------------------------------------------- views, models and analyses of 1.2
 BASE2_MAKE = $(MAKE) BUILD=$(BASE2_FLOW) RTL_FILES="$(ECO1_RTL)" -o $(BASE2_DB) -o $(BASE2_GDS) -o $(BASE2_FINAL_GDS)

@@ -89,7 +89,7 @@ metal3-coverage: $(METAL3_FINAL_GDS)
 	$(PYTHON) tests/spare_coverage.py --def $(METAL3_FLOW)/final/$(DESIGN).def --lefs $(CELL_LEFS) $(MACRO_LEFS) \
 	    --types $(sort $(SPARE_CELLS) $(SPARE_TIE)) --skip '$(SPARE_UNCOUNTED)' --distance $(SPARE_DISTANCE) \
 	    --type-distance $(addsuffix =$(SPARE_FLOP_DISTANCE),$(filter SDF%,$(sort $(SPARE_CELLS)))) \
-	    --used $(METAL3_STAGE)/used_spares.txt | tee $(METAL3_STAGE)/coverage.txt
+	    --used $(METAL3_STAGE)/used_spares.txt --take-out | tee $(METAL3_STAGE)/coverage.txt
 
 # ---------------------------------------------------------------- views, models and analyses of 1.3
 METAL3_MAKE = $(MAKE) BUILD=$(METAL3_FLOW) RTL_FILES="$(METAL3_RTL)" -o $(METAL3_DB) -o $(METAL3_GDS) -o $(METAL3_FINAL_GDS)
