@@ -80,6 +80,9 @@ $(METAL3_FINAL_GDS): $(METAL3_GDS)
 	cp $(METAL3_NETLIST) $(METAL3_FLOW)/final/$(DESIGN).v
 	cp $(METAL3_GDS) $@
 	cp $(BASE2_STAGE)/stitch.txt $(METAL3_STAGE)/stitch.txt
+	$(call run,$(METAL3_STAGE)/picture.log,$(PYTHON_EXE) flow/metal3/picture.py --def $(METAL3_DEF) \
+	    --lefs $(CELL_LEFS) $(MACRO_LEFS) --spares $(BASE2_STAGE)/spares.txt --used $(METAL3_STAGE)/used_spares.txt \
+	    --nets $(METAL3_STAGE)/changed_nets.txt --out $(METAL3_STAGE)/7_eco.png)
 
 metal3: $(METAL3_FINAL_GDS)
 
