@@ -314,3 +314,44 @@ clock gate routes a clock to it from the nearest leaf net. The spare
 flip-flops lengthen the chains, which hold 555 to 601 flip-flops on ``clk``
 and 89 on ``hclk`` (Mantella-FMU Design Specification, Section 11), so a
 chip test program must take the chain lengths of release 1.2.
+
+10 Release 1.3
+==============
+
+Release 1.3 adds ``RATIO.REJECT_SINGLE`` (bit 8 of offset 0x010, reset 0),
+which makes a landmark with exactly one candidate fail the ratio test
+(Mantella-FMU Interface Specification, Sections 5.2 and 6.1). At the reset
+value the result stream is that of release 1.2. Software that wrote ones
+into the upper bits of ``RATIO`` must now write bit 8 as it means it, since
+the bit was ignored before.
+
+The change is metal-only on release 1.2. Ports, pins, pin order, outline,
+every cell and its place, decap and filler are those of 1.2, and only the
+wires and vias of 27 nets on M1 to M7 change. The LEF and the Liberty
+models of both modes at SS, TT and FF are committed under ``views/1.3``,
+and make rebuilds them from the routed 1.3 database (``make metal3-views``).
+The 1.3 LEF holds the same lines as that of 1.2, with the supply pins
+written first.
+
+The change uses ten spares of two clusters, as the following table gives.
+The other 551 spares stay free.
+
+=========================  ==============================================
+Spare                      Function in release 1.3
+=========================  ==============================================
+``spare_6_4_sdfhx1_1``     register ``u_ctrl.reject_single``
+``spare_6_4_nand2x1_0``    written bit 8 with the core reset, inverted
+``spare_6_4_oai22x1_0``    next state of ``reject_single``
+``spare_6_4_invx4_0``      ``reject_single`` to the read data and the copy
+``spare_6_4_ao22x1_0``     bit 8 of the ``RATIO`` read data
+``spare_8_3_sdfhx1_0``     register ``u_ctrl.cfg_reject_single``
+``spare_8_3_nand2x1_0``    copied bit with the core reset, inverted
+``spare_8_3_oai22x1_0``    next state of ``cfg_reject_single``
+``spare_8_3_oai21x1_0``    single-candidate reject of the ratio test
+``spare_8_3_invx1_0``      valid input of the ``result_pass`` next state
+=========================  ==============================================
+
+The two flip-flops keep their leaves and their places in their chains,
+so the chain lengths of release 1.2 hold. They capture function now in
+place of a tied 0, so the test patterns of 1.2 do not hold for 1.3 and must
+be generated again from the 1.3 netlist.
