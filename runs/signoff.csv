@@ -53,3 +53,21 @@ mantella_fmu_eco1,setup_slack_ns,0.031493
 mantella_fmu_eco1,synth_cells,30572
 mantella_fmu_eco1,timed_endpoints,36866
 mantella_fmu_eco1,wire_length_um,417189
+mantella_fmu_metal3,bench_lane_cycles_per_candidate,65.82
+mantella_fmu_metal3,bench_lane_cycles_per_candidate_bound,66.2
+mantella_fmu_metal3,bench_match_end_ns,10131.1
+mantella_fmu_metal3,bench_match_start_ns,3738.3
+mantella_fmu_metal3,bench_typical_lane_cycles_per_candidate,132.76
+mantella_fmu_metal3,cell_area_um2,6008.96
+mantella_fmu_metal3,core_area_um2,38070.9
+mantella_fmu_metal3,die_area_um2,38970.7
+mantella_fmu_metal3,excepted_endpoints,740
+mantella_fmu_metal3,exceptions,14
+mantella_fmu_metal3,hold_slack_ns,0.003311
+mantella_fmu_metal3,max_delays_ns,0.9375
+mantella_fmu_metal3,period_ns,0.9375
+mantella_fmu_metal3,power_mw,50.6684
+mantella_fmu_metal3,setup_slack_ns,0.031904
+mantella_fmu_metal3,synth_cells,30162
+mantella_fmu_metal3,timed_endpoints,36998
+mantella_fmu_metal3,wire_length_um,418574
