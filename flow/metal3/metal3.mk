@@ -14,7 +14,7 @@ METAL3_PATCHES = $(ECO1_PATCHES) $(wildcard eco/metal3/rtl.patch eco/metal3/mode
 METAL3_DESIGN  = $(METAL3_SRC)/design.json
 METAL3_RTL     = $(addprefix $(METAL3_SRC)/,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 
-.PHONY: metal3-sources metal3-synth metal3 metal3-equivalence metal3-equivalence-fault metal3-coverage metal3-views metal3-release-views \
+.PHONY: metal3-sources metal3-synth metal3 metal3-mutants metal3-equivalence metal3-equivalence-fault metal3-coverage metal3-views metal3-release-views \
         $(addprefix metal3-,handoff liberty model-check chain-check hold-budget chain-hops hold-offset)
 
 ifeq ($(BUILD),build/flow)
@@ -176,5 +176,12 @@ metal3-equivalence-fault: $(METAL3_EQUIVALENCE)/layout/verdict.txt
 	$(call equivalence_verdict,$(METAL3_EQUIVALENCE)/fault/equivalence.log); test $$status -eq 1
 
 metal3-equivalence: $(METAL3_EQUIVALENCE)/verdict.txt
+
+# ---------------------------------------------------------------- mutants of the changed lines
+# The sign-off draw seldom lands on the few changed lines, so each of them
+# gets its own mutants, all in one bench build and chosen at run time.
+metal3-mutants: $(METAL3_DESIGN)
+	$(PYTHON) tests/changed_mutants.py --mutants eco/metal3/mutants.txt --patch eco/metal3/mutants.patch \
+	    --src $(METAL3_SRC) --out $(METAL3_DIR)/mutants --threads $(THREADS)
 
 endif

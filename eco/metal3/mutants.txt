@@ -1,0 +1,30 @@
+# ============================================================================
+# mutants.txt
+# Mutants of the release 1.3 RTL change
+# ============================================================================
+# number  name  [expected verdict, caught unless given]
+
+# RATIO read value
+1   read_bit8_stuck0
+2   read_bit8_stuck1
+
+# RATIO.REJECT_SINGLE register
+3   write_stuck0
+4   write_stuck1
+5   write_bit7
+6   write_held
+7   reset_lost
+
+# engine copy taken on Load entry
+8   copy_stuck0
+9   copy_stuck1
+10  copy_inverted
+11  copy_held
+12  copy_reset_lost
+
+# ratio test of the tracker
+13  reject_term_stuck1
+14  reject_term_stuck0
+15  reject_term_inverted
+16  single_select_stuck0
+17  single_select_stuck1
