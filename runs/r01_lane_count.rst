@@ -3,9 +3,9 @@
 .. Lane count from the first synthesis
 .. ============================================================================
 
-==========================
+===========================
 r01 Lane Count (L = 16, 32)
-==========================
+===========================
 
 1 Purpose
 =========
