@@ -20,7 +20,11 @@
 9   copy_stuck1
 10  copy_inverted
 11  copy_held
-12  copy_reset_lost
+# The copy is loaded at every Load entry, also at the one that the enable
+# bit starts after a core reset, and the tracker reads it only for results
+# of Match, which every path from reset reaches through that Load entry. Its
+# reset value therefore reaches no output.
+12  copy_reset_lost         equivalent
 
 # ratio test of the tracker
 13  reject_term_stuck1
