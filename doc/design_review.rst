@@ -530,3 +530,16 @@ the following table.
        logic. The spare plan for the next base is corrected in the
        specification, Section 16.5.
      - make metal3-coverage
+   * - 47
+     - The sign-off command's mutant draw put one of its 50 mutants on the
+       changed lines, so most changes of the 1.3 RTL were never mutated by
+       it.
+     - medium
+     - ``make metal3-mutants`` puts 17 mutants on the changed lines, every
+       changed bit inverted or stuck, each write and copy lost and both
+       resets lost, and runs every bench run against each. 16 are caught.
+       The lost reset of ``cfg_reject_single`` survives and is equivalent,
+       because the copy is loaded at every Load entry, also at the one that
+       the enable bit starts after a reset, and is read only for results of
+       Match.
+     - make metal3-mutants
