@@ -8,7 +8,55 @@ up to 512 keypoints, gates up to 256 landmarks by a Mahalanobis test over the
 grid cells under each gate, forms exact squared L2 distances on a 32-lane
 array, applies the ratio test and sends only mutual-nearest pairs.
 
-![Routed design of release 1.2, spares in red and decap in green](runs/images/r12_base.png)
+![Routed design of release 1.3, used spares in red, their new wires in blue, free spares in orange and decap in green](runs/images/r13_metal.png)
+
+## Release 1.3
+
+Release 1.3 adds `RATIO.REJECT_SINGLE` (bit 8 of offset 0x010, reset 0):
+when the frame's copy of it is 1, a landmark with exactly one candidate
+fails the ratio test, and its keypoint is not given to another landmark.
+At the reset value the macro sends what release 1.2 sends (interface
+specification, Sections 5.2 and 6.1). The RTL, model and testbench changes
+are the patches in `eco/metal3`, applied after those of 1.1. The change is
+made with the spares of release 1.2 alone, as a metal-only stage
+(`make metal3`) on the routed 1.2 database (specification, Section 16):
+
+- Ten spares of clusters 6_4 and 8_3 carry the two new registers, their
+  next state, bit 8 of the read data and the single-candidate term of the
+  ratio test. No cell is added, removed, moved or resized, and decap and
+  filler stay.
+- Only the 27 nets whose pins change are routed again, each whole, on M2
+  to M7; every other net keeps its wiring, and M8, M9, V7 and V8 are
+  unchanged. The fix adds 261 um of wire.
+- Every changed end keeps at least 22.6 ps of hold at FF in the flow, so no
+  spare buffer was needed.
+
+Ports, pins, pin order, outline and every cell are those of 1.2. The
+released LEF and Liberty models of both modes at SS, TT and FF are
+committed under `views/1.3`; the LEF has the lines of 1.2. Its figures come
+from run r13, one `make signoff-all` on a clean checkout of commit
+`81273f3`, which built 1.0, 1.1, 1.2 and 1.3 and signed off each with its
+own configuration: all four end in **SIGNOFF PASS** in both modes at SS, TT
+and FF, and all 23 exit criteria of each build are met. The run with the
+release bars on the 1.3 build also ends in SIGNOFF PASS. The design is
+signed off at release 1.3 (record r13).
+
+Open or weaker than planned in release 1.3, none of which fails a check:
+
+- The three surviving mutants of release 1.0, listed in `signoff/pending`.
+  Of the 17 mutants on the changed lines of 1.3 (`make metal3-mutants`),
+  16 are caught and one, a lost reset of the engine copy, is argued
+  equivalent.
+- The spare plan serves one fix in an area: with one spare of a type taken
+  out, 16 of the 31 clusters leave cells beyond 35 um of the next spare of
+  that type, and after this fix clusters 5_4 and 7_3 are such clusters.
+  The plan for the next base is corrected in the specification,
+  Section 16.5.
+- The two used spare flip-flops capture function, so test patterns must
+  be generated again for 1.3; none were.
+- The read data of bit 8 goes to cluster 6_4 and back, which makes it the
+  worst shift-mode path (+252.2 ps against +275.7 ps in 1.2).
+- The decap, `hclk` spread and drop analysis notes of release 1.2 stand.
 
 ## Release 1.2
 
@@ -137,28 +185,28 @@ the 53% for which the outline was sized.
 ## Targets
 
 The following table compares the specification's targets with the measured
-results of release 1.2 (run r12), release 1.1 (run r11) and release 1.0
-(run r10); see [runs/runs.rst](runs/runs.rst). Figures at the SRAM pins
+results of release 1.3 (run r13), release 1.2 (run r12), release 1.1 (run
+r11) and release 1.0 (run r10); see [runs/runs.rst](runs/runs.rst). Figures at the SRAM pins
 rest on abstract models with a typical view only and are estimates.
 
-| Target | Specification | Release 1.2 (r12) | Release 1.1 (r11) | Release 1.0 (r10) |
-|---|---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +31.1 ps, sign-off STA | +31.5 ps | +30.3 ps |
-| Hold | at SS and FF | +18.6 ps at SS, +3.52 ps at FF | +18.6 ps, +3.56 ps | +18.7 ps, +3.80 ps |
-| Scan shift mode | 100 MHz | setup +275.7 ps, hold as functional | setup +274.8 ps | setup +325.9 ps |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps | 219.3 to 260.7 ps, 41.4 ps |
-| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **35,636** routed with 561 spares, decap apart (30,572 synthesized) | 35,068 (30,572) | 34,819 (29,990) |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 (sustained workload) | 65.82 | 65.82 |
-| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 279.18 x 139.59 um (38,970.7 um2), 52.1% routed without decap | 51.9% | 51.8% |
-| SLVT share | at most 32% of cells | 6.1% | 6.2% | 6.2% |
-| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% | 2.36% |
-| DRC and LVS | clean | clean, SRAM cells as placeholders | clean | clean |
-| Power | workload at TT | 50.7 mW (estimate, SRAM power assumed) | 50.6 mW | 50.5 mW |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
-| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, functional and shift models, from the 1.2 database | within 0.72 ps | within 0.72 ps |
-| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +349 ps, hold +134 / +64 ps | setup +350 ps, hold +134 / +64 ps | same |
-| ECO of the release | no cell of the release below moved; added, removed and rerouted within twice the estimate | 0 moved; 568 added (bound 1,150), 0 removed (0), 432 nets rerouted (732) | 0 moved; 303 added (536), 54 removed (92), 625 nets (1,072) | n/a |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
+| Target | Specification | Release 1.3 (r13) | Release 1.2 (r12) | Release 1.1 (r11) | Release 1.0 (r10) |
+|---|---|---|---|---|---|
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +31.9 ps, sign-off STA | +31.1 ps, sign-off STA | +31.5 ps | +30.3 ps |
+| Hold | at SS and FF | +18.2 ps at SS, +3.31 ps at FF | +18.6 ps at SS, +3.52 ps at FF | +18.6 ps, +3.56 ps | +18.7 ps, +3.80 ps |
+| Scan shift mode | 100 MHz | setup +252.2 ps, hold as functional | setup +275.7 ps, hold as functional | setup +274.8 ps | setup +325.9 ps |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 221.6 to 261.7 ps, 40.0 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps | 219.3 to 260.7 ps, 41.4 ps |
+| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **35,636**, those of 1.2, 10 spares now in use (30,162 in the 1.3 synthesis, the equivalence reference) | **35,636** routed with 561 spares, decap apart (30,572 synthesized) | 35,068 (30,572) | 34,819 (29,990) |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 | 65.82 (sustained workload) | 65.82 | 65.82 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 52.1%, that of 1.2 | 279.18 x 139.59 um (38,970.7 um2), 52.1% routed without decap | 51.9% | 51.8% |
+| SLVT share | at most 32% of cells | 6.1% | 6.1% | 6.2% | 6.2% |
+| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36% (estimate) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% | 2.36% |
+| DRC and LVS | clean | clean | clean, SRAM cells as placeholders | clean | clean |
+| Power | workload at TT | 50.7 mW (estimate) | 50.7 mW (estimate, SRAM power assumed) | 50.6 mW | 50.5 mW |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, from the 1.3 database | within 0.72 ps, functional and shift models, from the 1.2 database | within 0.72 ps | within 0.72 ps |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +348 ps, hold +135 / +64 ps | setup +349 ps, hold +134 / +64 ps | setup +350 ps, hold +134 / +64 ps | same |
+| ECO of the release | no cell of the release below moved; added, removed and rerouted within twice the estimate | metal only: 0 added, removed, moved or resized; 27 nets rerouted (bound 54) | 0 moved; 568 added (bound 1,150), 0 removed (0), 432 nets rerouted (732) | 0 moved; 303 added (536), 54 removed (92), 625 nets (1,072) | n/a |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
 
 ## Use
 
@@ -173,31 +221,37 @@ abutted copies of the LEF, and the early sign-off run on the placed DEF.
 `make all` runs the flow alone, and `make bench` the testbench in Verilator.
 `make signoff` rebuilds release 1.0 from the RTL to GDS with its ECO, then
 release 1.1 (the patched sources, `make eco1-sources`, and the ECO stage on
-the 1.0 database, `make eco1`), then release 1.2 (`make base2` on the 1.1
-database). On the 1.2 build it runs the equivalence check, the spare
-coverage check (`make base2-coverage`), the hand-off and released views
-(`make base2-handoff base2-views`), the project's own checks and models,
-the whole sign-off run of `signoff/mantella_fmu_base2.toml`, which passes
-only on SIGNOFF PASS, and the hold, chain and exit-criteria reports.
-`make signoff-all` does the same and also runs the checks, sign-off and
-exit criteria of releases 1.0 and 1.1 with their own configurations, as a
-release does; it took 57 minutes on a clean checkout (r12).
-Both run outside CI. `make release-views` copies the released views of 1.2
-into `views/1.2`. `make ci` also runs the function checks of release 1.1
-(the patched model tests, bench, mutants and coverage), the lock and design
+the 1.0 database, `make eco1`), release 1.2 (`make base2` on the 1.1
+database) and release 1.3 (the patched sources, `make metal3-sources`, and
+the metal-only stage `make metal3` on the 1.2 database). On the 1.3 build it
+runs the two-step equivalence check and its fault run
+(`make metal3-equivalence metal3-equivalence-fault`), the spare coverage
+check with the used spares counted as logic (`make metal3-coverage`), the
+hand-off and released views (`make metal3-handoff metal3-views`), the
+project's own checks and models, the whole sign-off run of
+`signoff/mantella_fmu_metal3.toml`, which passes only on SIGNOFF PASS, and
+the hold, chain and exit-criteria reports. `make signoff-all` does the same
+and also runs the checks, sign-off and exit criteria of releases 1.0, 1.1
+and 1.2 with their own configurations, as a release does; it took 76
+minutes on a clean checkout (r13). Both run outside CI, as does
+`make metal3-mutants` (the 17 mutants of the 1.3 changed lines, about 22
+minutes). `make metal3-release-views` copies the released views of 1.3 into
+`views/1.3`, and `make release-views` those of 1.2 into `views/1.2`.
+`make ci` also runs the function checks of releases 1.1 and 1.3 (the
+patched model tests, bench, mutants and coverage), the lock and design
 checks of the 1.2 configuration and the tests of the spare coverage script.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog of the macro, as frozen at release 1.0 |
-| `eco/` | patches of release 1.1 to the RTL, model, testbench and cases |
+| `eco/` | patches of release 1.1 to the RTL, model, testbench and cases; `eco/metal3/` those of release 1.3 and its changed-line mutants |
 | `tb/` | testbench and simulation models of the macros and the clock gate |
 | `model/` | bit-exact reference model |
 | `tests/` | model tests, case generator and generated case files |
 | `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2 |
+| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2; `flow/metal3/` the metal-only change of release 1.3 |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configurations of each release, locked limits and open items |
-| `views/` | released LEF and Liberty models of release 1.2 |
+| `views/` | released LEF and Liberty models of releases 1.2 and 1.3 |
 | `runs/` | run table and run records |
