@@ -341,3 +341,4 @@ include tools/checks.mk
 include flow/eco1/eco1.mk
 include flow/base2/base2.mk
 include flow/metal3/metal3.mk
+include flow/grade1200/grade1200.mk

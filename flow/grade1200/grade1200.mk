@@ -1,0 +1,101 @@
+# ============================================================================
+# grade1200.mk
+# The 1.2 GHz grade: sources and trial placements
+# ============================================================================
+
+# The grade starts from the 1.3 sources under METAL3_SRC, with the core
+# clock at 0.8333 ns and the constraints of constraints/grade1200. The
+# trials take the 1.3 RTL through the flow's stages up to a global route of
+# their own, at the grade's period and, for comparison, at the released
+# 0.9375 ns.
+GRADE1200_DIR       = build/grade1200
+GRADE1200_PERIOD    = 0.8333
+GRADE1200_SDC_DIR   = constraints/grade1200
+GRADE1200_DESIGN    = $(GRADE1200_DIR)/src/design.json
+GRADE1200_TRIAL     = $(GRADE1200_DIR)/trial/flow
+GRADE1200_TRIAL0937 = $(GRADE1200_DIR)/trial0937/flow
+
+.PHONY: grade1200-sources grade1200-trial grade1200-trial-1200 grade1200-trial-0937 grade1200-global grade1200-reports
+
+ifeq ($(BUILD),build/flow)
+
+# ---------------------------------------------------------------- design description
+# The 1.3 sources are taken as make metal3-sources left them, and made only
+# where they are missing, so that the grade never rewrites them under the
+# released builds.
+$(GRADE1200_DESIGN): flow/grade1200/design.py $(if $(wildcard $(METAL3_DESIGN)),,$(METAL3_DESIGN))
+	@mkdir -p $(dir $@)
+	$(PYTHON) flow/grade1200/design.py --design $(METAL3_DESIGN) --period $(GRADE1200_PERIOD) \
+	    --sdc $(GRADE1200_SDC_DIR)/func.sdc --out $@
+
+grade1200-sources: $(GRADE1200_DESIGN)
+
+# ---------------------------------------------------------------- trials
+# Both trials run the same stages on the same RTL. Only the constraints
+# differ: the grade's at 0.8333 ns and the released ones at 0.9375 ns.
+GRADE1200_STAGES = cts grade1200-global grade1200-reports
+
+# The Makefile's timing reports must read the mode constraints from SDC_DIR,
+# or the grade's trial would be timed at the released period without a word.
+grade1200-trial-1200: $(GRADE1200_DESIGN)
+	@test -n '$(findstring SDC_DIR,$(value timing_run))' || \
+	    { echo "the timing reports take no SDC_DIR, so the trial can't be timed at its own period"; exit 1; }
+	$(MAKE) BUILD=$(GRADE1200_TRIAL) RTL_FILES="$(METAL3_RTL)" SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc \
+	    LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc SDC_DIR=$(GRADE1200_SDC_DIR) $(GRADE1200_STAGES)
+
+grade1200-trial-0937: $(GRADE1200_DESIGN)
+	$(MAKE) BUILD=$(GRADE1200_TRIAL0937) RTL_FILES="$(METAL3_RTL)" $(GRADE1200_STAGES)
+
+grade1200-trial: grade1200-trial-1200 grade1200-trial-0937
+	$(PYTHON) flow/grade1200/paths.py compare --trial $(GRADE1200_TRIAL) --trial $(GRADE1200_TRIAL0937) \
+	    | tee $(GRADE1200_DIR)/trial_compare.txt
+
+endif
+
+# ---------------------------------------------------------------- global route of a trial
+# The trial's own stage after the tree: the global route of the released
+# route stage, without its repair and detailed route.
+ifneq ($(filter $(GRADE1200_DIR)/%,$(BUILD)),)
+
+GRADE1200_GLOBAL_DIR   = $(BUILD)/global
+GRADE1200_GLOBAL_DB    = $(GRADE1200_GLOBAL_DIR)/5_1_global.odb
+GRADE1200_GLOBAL_DEF   = $(GRADE1200_GLOBAL_DIR)/5_1_global.def
+GRADE1200_GLOBAL_STAMP = $(GRADE1200_GLOBAL_DIR)/inputs.sha256
+GRADE1200_GLOBAL_FILES = tools/stage.tcl flow/grade1200/cts.tcl flow/views.tcl flow/timing.tcl \
+                         $(SDC_DIR)/func.sdc $(SDC_DIR)/shift.sdc
+GRADE1200_GLOBAL_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(DONT_USE) \
+                         $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+
+$(GRADE1200_GLOBAL_STAMP): $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DEF) $(GRADE1200_GLOBAL_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(GRADE1200_GLOBAL_VARS))
+
+$(GRADE1200_GLOBAL_DB): $(GRADE1200_GLOBAL_STAMP) $(FAST_MACRO_LIBS)
+	$(call run,$(GRADE1200_GLOBAL_DIR)/global_route.log,env STAGE_DIR=$(GRADE1200_GLOBAL_DIR) INPUT_DB=$(CTS_DB) \
+	    CORNERS="$(CTS_CORNERS)" $(call layout,flow/grade1200/cts.tcl))
+	$(call timing,$@,$(GRADE1200_GLOBAL_DIR),global)
+	$(PYTHON) flow/cell_report.py --def $(GRADE1200_GLOBAL_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
+	    --slvt-max $(SLVT_MAX_PCT) | tee $(GRADE1200_GLOBAL_DIR)/cell_report.txt
+	$(call run,$(GRADE1200_GLOBAL_DIR)/picture.log,env DEF=$(GRADE1200_GLOBAL_DEF) \
+	    IMAGE=$(GRADE1200_GLOBAL_DIR)/5_1_global.png $(VIEWER) flow/picture.tcl)
+
+grade1200-global: $(GRADE1200_GLOBAL_DB)
+
+# ---------------------------------------------------------------- failing ends and paths by class
+# Functional mode at SS: the placement with ideal clocks, the global route
+# with the tree propagated.
+GRADE1200_REPORTS = $(BUILD)/reports
+GRADE1200_SUMMARY = $(GRADE1200_REPORTS)/summary.txt
+
+define grade1200_paths
+	$(call run,$(GRADE1200_REPORTS)/$(1)/paths.log,env INPUT_DB=$(2) REPORT_DIR=$(GRADE1200_REPORTS)/$(1) MODE=func \
+	    MODE_SDC=$(SDC_DIR)/func.sdc CORNER=slow PARASITICS=$(3) CLOCKS=$(4) $(call layout,flow/grade1200/timing.tcl))
+endef
+
+$(GRADE1200_SUMMARY): $(PLACE_DB) $(GRADE1200_GLOBAL_DB) $(SDC_DIR)/func.sdc flow/grade1200/timing.tcl flow/grade1200/paths.py
+	$(call grade1200_paths,place,$(PLACE_DB),placement,ideal)
+	$(call grade1200_paths,global,$(GRADE1200_GLOBAL_DB),global,propagated)
+	$(PYTHON) flow/grade1200/paths.py summary --build $(BUILD) | tee $@
+
+grade1200-reports: $(GRADE1200_SUMMARY)
+
+endif

@@ -1,0 +1,336 @@
+#!/usr/bin/env python3
+# ============================================================================
+# paths.py
+# Failing ends and worst paths of the grade trials
+# ============================================================================
+
+import argparse
+import os
+import re
+import sys
+
+STAGES = ("place", "global")
+REPEATERS = re.compile(r"^(BUF|INV|HB|CKINV)")
+
+
+def fail(path, number, line, why):
+    sys.exit(f"{path}:{number}: {why}: {line.strip()!r}")
+
+
+def read_lines(path):
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not any(line.strip() for line in lines):
+        sys.exit(f"{path}: empty report")
+    return lines
+
+
+# ---------------------------------------------------------------- failing ends
+GROUP = re.compile(r"^(max_delay/setup|min_delay/hold) group (.+)$")
+END_ROW = re.compile(r"^(\S+) \(([^)]*)\)\s+(-?\d+\.\d)\s+(-?\d+\.\d)\s+(-?\d+\.\d) \((VIOLATED|MET)\)$")
+END_HEADERS = {"Required Actual", "Endpoint Delay Delay Slack"}
+
+
+def read_ends(path):
+    """Failing setup ends of a report in end format, by path group."""
+    groups = {}
+    group = None
+    empty = False
+    for number, line in enumerate(read_lines(path), 1):
+        text = " ".join(line.split())
+        if not text or text in END_HEADERS or set(text) == {"-"}:
+            continue
+        if text == "No paths found.":
+            empty = True
+            continue
+        match = GROUP.match(text)
+        if match:
+            if match.group(1) != "max_delay/setup":
+                fail(path, number, line, "not a setup group")
+            group = match.group(2)
+            groups.setdefault(group, [])
+            continue
+        match = END_ROW.match(text)
+        if not match or group is None:
+            fail(path, number, line, "not an end row")
+        slack = float(match.group(5))
+        if slack > 0 or (slack < 0) != (match.group(6) == "VIOLATED"):
+            fail(path, number, line, "slack and verdict disagree")
+        groups[group].append((match.group(1), slack))
+    if empty and groups:
+        sys.exit(f"{path}: both paths and 'No paths found.'")
+    return groups
+
+
+def read_figure(path, label):
+    """The value of a one-line report such as 'worst slack max -17.4'."""
+    lines = [line for line in read_lines(path) if line.strip()]
+    match = re.fullmatch(re.escape(label) + r" (-?\d+(\.\d+)?)", lines[-1].strip()) if len(lines) == 1 else None
+    if not match:
+        sys.exit(f"{path}: expected one line '{label} VALUE'")
+    return float(match.group(1))
+
+
+# ---------------------------------------------------------------- full paths
+PIN_ROW = re.compile(r"^(?:(\d+) )?(?:(-?\d+\.\d) )?(-?\d+\.\d) ([\^v]) (\S+) \(([^)]*)\)$")
+VALUE_ROW = re.compile(r"^(-?\d+\.\d)\s+(-?\d+\.\d) (.+)$")
+TOTAL_ROW = re.compile(r"^(-?\d+\.\d) (data arrival time|data required time)$")
+SLACK_ROW = re.compile(r"^(-?\d+\.\d) slack \((MET|VIOLATED)\)$")
+POINT = re.compile(r"^(Startpoint|Endpoint): (\S+)(?: \((.*)\))?$")
+KIND = re.compile(r"^\((.*)\)$")
+
+
+def instance(pin):
+    return pin.rsplit("/", 1)[0] if "/" in pin else None
+
+
+def unit(name):
+    return name.split(".", 1)[0] if name else "-"
+
+
+class Path:
+    def __init__(self, label):
+        self.label = label
+        self.start = self.end = self.start_kind = self.end_kind = self.group = None
+        self.rows = []
+        self.slack = None
+
+
+def read_paths(path):
+    """Every path of a class report, with the class that asked for it."""
+    paths = []
+    label = None
+    current = None
+    wrapped = None
+    for number, line in enumerate(read_lines(path), 1):
+        text = " ".join(line.split())
+        if text.startswith("class "):
+            label = text[6:]
+            current = None
+            continue
+        if label is None:
+            fail(path, number, line, "text before the first class")
+
+        # A long name pushes the kind of its point onto the next line.
+        if wrapped:
+            match = KIND.match(text)
+            if not match:
+                fail(path, number, line, "no kind after a wrapped point")
+            setattr(current, wrapped, match.group(1))
+            wrapped = None
+            continue
+        match = POINT.match(text)
+        if match and match.group(1) == "Startpoint":
+            current = Path(label)
+            paths.append(current)
+            current.start, current.start_kind = match.group(2), match.group(3)
+            wrapped = "start_kind" if match.group(3) is None else None
+            continue
+        if match:
+            current.end, current.end_kind = match.group(2), match.group(3)
+            wrapped = "end_kind" if match.group(3) is None else None
+            continue
+        if current is None or current.slack is not None:
+            continue
+        if text.startswith("Path Group: "):
+            current.group = text[12:]
+            continue
+        if text.startswith("Path Type: "):
+            continue
+        match = SLACK_ROW.match(text)
+        if match:
+            current.slack = float(match.group(1))
+            continue
+        current.rows.append((number, line, text))
+    for entry in paths:
+        if entry.slack is None or entry.end is None:
+            sys.exit(f"{path}: path from {entry.start} has no end or slack")
+        measure(path, entry)
+    return paths
+
+
+def measure(path, entry):
+    """Splits one path into launch, cells and wires, and reads its clocks."""
+    phase = "launch"
+    launch_pin = previous = None
+    clock_time = None
+    capture_time = None
+    entry.launch_clock = entry.capture_clock = entry.capture_edge = None
+    entry.launch_delay = entry.cell_delay = entry.wire_delay = 0.0
+    entry.levels = entry.repeaters = entry.fanout = 0
+    entry.setup = entry.uncertainty = entry.external = 0.0
+    for number, line, text in entry.rows:
+        if text == "Fanout Delay Time Description" or set(text) == {"-"} or not text:
+            continue
+        match = TOTAL_ROW.match(text)
+        if match:
+            if match.group(2) == "data arrival time" and phase == "launch":
+                entry.arrival = float(match.group(1))
+                phase = "capture"
+            elif match.group(2) == "data required time" and phase == "capture":
+                entry.required = float(match.group(1))
+                phase = "done"
+            continue
+        if phase == "done":
+            continue
+        match = PIN_ROW.match(text)
+        if match:
+            delay, time, pin, cell = float(match.group(2) or 0), float(match.group(3)), match.group(5), match.group(6)
+            if phase == "capture":
+                if not entry.uncertainty:
+                    capture_time = time
+                continue
+            if launch_pin is None:
+                if pin == entry.start or instance(pin) == entry.start:
+                    launch_pin = previous = pin
+                    if instance(pin):
+                        entry.launch_clock = time
+                else:
+                    clock_time = time
+                continue
+            entry.fanout = max(entry.fanout, int(match.group(1) or 0))
+            if instance(pin) is not None and instance(pin) == instance(previous):
+                if instance(pin) == entry.start and not entry.launch_delay:
+                    entry.launch_delay = delay
+                else:
+                    entry.cell_delay += delay
+                    entry.levels += 1
+                    entry.repeaters += bool(REPEATERS.match(cell))
+            else:
+                entry.wire_delay += delay
+            previous = pin
+            continue
+        match = VALUE_ROW.match(text)
+        if not match:
+            fail(path, number, line, "not a path row")
+        delay, time, what = float(match.group(1)), float(match.group(2)), re.sub(r"^[\^v] ", "", match.group(3))
+        if (what.startswith("clock ") and what.endswith("edge)")) or what == "max_delay":
+            if phase == "capture":
+                entry.capture_edge = time
+        elif what == "clock uncertainty":
+            entry.uncertainty = -delay
+        elif what in ("library setup time", "library recovery time"):
+            entry.setup = -delay
+        elif what == "input external delay":
+            entry.external = delay
+            entry.launch_clock = clock_time if clock_time is not None else time - delay
+        elif what == "output external delay":
+            entry.external = -delay
+        elif what.startswith("clock network delay"):
+            if phase == "capture" and not entry.uncertainty:
+                capture_time = time
+        elif what in ("clock reconvergence pessimism", "clock source latency"):
+            pass
+        else:
+            fail(path, number, line, "unknown path row")
+    if launch_pin is None or phase != "done":
+        sys.exit(f"{path}: path from {entry.start} to {entry.end} was not read through")
+    if capture_time is not None and entry.capture_edge is not None:
+        entry.capture_clock = capture_time - entry.capture_edge
+
+
+def path_kind(entry):
+    end_instance = instance(entry.end) or entry.end
+    if entry.group == "asynchronous":
+        return "recovery"
+    if entry.group == "path delay":
+        return "crossing"
+    if "input port" in entry.start_kind:
+        return "input"
+    if "output port" in entry.end_kind:
+        return "output"
+    if entry.start.endswith(".u_macro"):
+        return "SRAM read"
+    if end_instance.endswith(".u_macro"):
+        return "SRAM input"
+    if "gating" in entry.end_kind:
+        return "clock gate"
+    return "register"
+
+
+# ---------------------------------------------------------------- trial figures
+def stage_figures(build, stage):
+    """Cells, utilization, WNS, TNS and failing ends of one trial stage."""
+    reports = os.path.join(build, "reports", stage)
+    log = os.path.join(build, "place", "place.log") if stage == "place" else \
+        os.path.join(build, "global", "global_route.log")
+    cells = os.path.join(build, stage, "cell_report.txt")
+    figures = {}
+    areas = [line for line in read_lines(log) if line.startswith("Design area ")]
+    match = re.fullmatch(r"Design area (\d+) um\^2 (\d+)% utilization\.", areas[-1]) if areas else None
+    if not match:
+        sys.exit(f"{log}: no design area line")
+    figures["area"] = int(match.group(1))
+    figures["utilization"] = int(match.group(2))
+    counts = [line.split() for line in read_lines(cells) if line.startswith("standard cells") or
+              line.split()[0] in ("physical", "SLVT")]
+    counted = {words[0]: words for words in counts}
+    if set(counted) != {"standard", "physical", "SLVT"}:
+        sys.exit(f"{cells}: no cell, physical or SLVT line")
+    figures["cells"] = int(counted["standard"][2]) - int(counted["physical"][1])
+    figures["slvt"] = float(counted["SLVT"][2])
+    name = "func_slow"
+    figures["wns"] = read_figure(os.path.join(reports, f"{name}_wns.rpt"), "worst slack max")
+    figures["tns"] = read_figure(os.path.join(reports, f"{name}_tns.rpt"), "tns max")
+    groups = read_ends(os.path.join(reports, f"{name}_ends.rpt"))
+    ends = {}
+    for group, rows in groups.items():
+        for end, slack in rows:
+            ends[end] = min(slack, ends.get(end, slack))
+    figures["failing"] = len(ends)
+    figures["groups"] = {group: len(rows) for group, rows in groups.items() if rows}
+    figures["sum"] = sum(ends.values())
+    return figures
+
+
+def print_stage(build, stage, figures):
+    groups = ", ".join(f"{group} {count}" for group, count in sorted(figures["groups"].items())) or "none"
+    print(f"{build:32s} {stage:7s} cells {figures['cells']:6d}  utilization {figures['utilization']:3d}%  "
+          f"SLVT {figures['slvt']:5.1f}%  WNS {figures['wns']:7.1f} ps  TNS {figures['tns']:9.1f} ps  "
+          f"failing ends {figures['failing']:5d} ({groups})")
+    if abs(figures["sum"] - figures["tns"]) > 0.05 * figures["failing"] + 0.1:
+        print(f"{'':32s} {stage:7s} note: the failing ends add up to {figures['sum']:.1f} ps")
+
+
+def print_paths(build, stage):
+    report = os.path.join(build, "reports", stage, "func_slow_classes.rpt")
+    seen = set()
+    print(f"{'class':26s} {'kind':10s} {'slack':>6s} {'clock':>9s} {'launch':>6s} {'cells':>5s} {'wires':>5s} "
+          f"{'lvl':>3s} {'rep':>3s} {'fo':>3s} {'setup':>5s} {'units':24s} start -> end")
+    for entry in read_paths(report):
+        key = (entry.label, entry.start, entry.end)
+        if key in seen:
+            continue
+        seen.add(key)
+        clocks = "-" if entry.launch_clock is None else f"{entry.launch_clock:.0f}"
+        clocks += "/" + ("-" if entry.capture_clock is None else f"{entry.capture_clock:.0f}")
+        units = unit(entry.start) + ">" + unit(instance(entry.end) or entry.end)
+        print(f"{entry.label:26s} {path_kind(entry):10s} {entry.slack:6.1f} {clocks:>9s} {entry.launch_delay:6.1f} "
+              f"{entry.cell_delay:5.0f} {entry.wire_delay:5.0f} {entry.levels:3d} {entry.repeaters:3d} "
+              f"{entry.fanout:3d} {entry.setup:5.1f} {units:24s} {entry.start} -> {entry.end}")
+
+
+# ---------------------------------------------------------------- commands
+def main():
+    parser = argparse.ArgumentParser()
+    commands = parser.add_subparsers(dest="command", required=True)
+    summary = commands.add_parser("summary", help="figures and worst paths of one trial")
+    summary.add_argument("--build", required=True)
+    compare = commands.add_parser("compare", help="figures of several trials, stage by stage")
+    compare.add_argument("--trial", action="append", required=True)
+    arguments = parser.parse_args()
+
+    if arguments.command == "summary":
+        for stage in STAGES:
+            print_stage(arguments.build, stage, stage_figures(arguments.build, stage))
+        for stage in STAGES:
+            print(f"\nworst paths by class, {stage}, func SS")
+            print_paths(arguments.build, stage)
+    else:
+        for stage in STAGES:
+            for build in arguments.trial:
+                print_stage(build, stage, stage_figures(build, stage))
+
+
+if __name__ == "__main__":
+    main()
