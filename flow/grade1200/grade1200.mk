@@ -46,9 +46,13 @@ grade1200-trial-1200: $(GRADE1200_DESIGN)
 grade1200-trial-0937: $(GRADE1200_DESIGN)
 	$(MAKE) BUILD=$(GRADE1200_TRIAL0937) RTL_FILES="$(METAL3_RTL)" $(GRADE1200_STAGES)
 
+# The speed that the Vt mix can still buy on a path is sized from the kit's
+# SLVT and LVT delays at SS.
 grade1200-trial: grade1200-trial-1200 grade1200-trial-0937
 	$(PYTHON) flow/grade1200/paths.py compare --trial $(GRADE1200_TRIAL) --trial $(GRADE1200_TRIAL0937) \
 	    | tee $(GRADE1200_DIR)/trial_compare.txt
+	$(PYTHON) flow/grade1200/vt_delay.py --lvt $(call slow_libs,LVT) --slvt $(call slow_libs,SLVT) \
+	    --show INVx1 NAND2x1 XOR2x1 FAx1 MAJx2 AO22x1 SDFHx1 | tee $(GRADE1200_DIR)/vt_delay.txt
 
 endif
 
@@ -80,20 +84,21 @@ $(GRADE1200_GLOBAL_DB): $(GRADE1200_GLOBAL_STAMP) $(FAST_MACRO_LIBS)
 
 grade1200-global: $(GRADE1200_GLOBAL_DB)
 
-# ---------------------------------------------------------------- failing ends and paths by class
+# ---------------------------------------------------------------- failing ends, paths by class and power
 # Functional mode at SS: the placement with ideal clocks, the global route
-# with the tree propagated.
+# with the tree propagated. Power is compared at TT, where sign-off takes it.
 GRADE1200_REPORTS = $(BUILD)/reports
 GRADE1200_SUMMARY = $(GRADE1200_REPORTS)/summary.txt
 
 define grade1200_paths
-	$(call run,$(GRADE1200_REPORTS)/$(1)/paths.log,env INPUT_DB=$(2) REPORT_DIR=$(GRADE1200_REPORTS)/$(1) MODE=func \
-	    MODE_SDC=$(SDC_DIR)/func.sdc CORNER=slow PARASITICS=$(3) CLOCKS=$(4) $(call layout,flow/grade1200/timing.tcl))
+	$(call run,$(GRADE1200_REPORTS)/$(1)/paths_$(5).log,env INPUT_DB=$(2) REPORT_DIR=$(GRADE1200_REPORTS)/$(1) MODE=func \
+	    MODE_SDC=$(SDC_DIR)/func.sdc CORNER=$(5) PARASITICS=$(3) CLOCKS=$(4) $(call layout,flow/grade1200/timing.tcl))
 endef
 
 $(GRADE1200_SUMMARY): $(PLACE_DB) $(GRADE1200_GLOBAL_DB) $(SDC_DIR)/func.sdc flow/grade1200/timing.tcl flow/grade1200/paths.py
-	$(call grade1200_paths,place,$(PLACE_DB),placement,ideal)
-	$(call grade1200_paths,global,$(GRADE1200_GLOBAL_DB),global,propagated)
+	$(call grade1200_paths,place,$(PLACE_DB),placement,ideal,slow)
+	$(call grade1200_paths,global,$(GRADE1200_GLOBAL_DB),global,propagated,slow)
+	$(call grade1200_paths,global,$(GRADE1200_GLOBAL_DB),global,propagated,typical)
 	$(PYTHON) flow/grade1200/paths.py summary --build $(BUILD) | tee $@
 
 grade1200-reports: $(GRADE1200_SUMMARY)

@@ -10,6 +10,7 @@ import re
 import sys
 
 STAGES = ("place", "global")
+NEAR = 50.0
 REPEATERS = re.compile(r"^(BUF|INV|HB|CKINV)")
 
 
@@ -32,7 +33,7 @@ END_HEADERS = {"Required Actual", "Endpoint Delay Delay Slack"}
 
 
 def read_ends(path):
-    """Failing setup ends of a report in end format, by path group."""
+    """Setup ends under NEAR ps of slack in a report in end format, by path group."""
     groups = {}
     group = None
     empty = False
@@ -54,7 +55,7 @@ def read_ends(path):
         if not match or group is None:
             fail(path, number, line, "not an end row")
         slack = float(match.group(5))
-        if slack > 0 or (slack < 0) != (match.group(6) == "VIOLATED"):
+        if slack > NEAR or (slack < 0) != (match.group(6) == "VIOLATED"):
             fail(path, number, line, "slack and verdict disagree")
         groups[group].append((match.group(1), slack))
     if empty and groups:
@@ -69,6 +70,23 @@ def read_figure(path, label):
     if not match:
         sys.exit(f"{path}: expected one line '{label} VALUE'")
     return float(match.group(1))
+
+
+# ---------------------------------------------------------------- power
+POWER_ROW = re.compile(r"^(Sequential|Combinational|Clock|Macro|Pad|Total)\s+" + r"\s+".join([r"(-?\d\.\d+e[-+]\d+)"] * 4))
+
+
+def read_power(path):
+    """Internal, switching, leakage and total power of each group, in mW."""
+    groups = {}
+    for line in read_lines(path):
+        match = POWER_ROW.match(line.strip())
+        if match:
+            groups[match.group(1)] = [float(value) * 1e3 for value in match.group(2, 3, 4, 5)]
+    missing = {"Sequential", "Combinational", "Clock", "Macro", "Total"} - set(groups)
+    if missing:
+        sys.exit(f"{path}: no row for {', '.join(sorted(missing))}")
+    return groups
 
 
 # ---------------------------------------------------------------- full paths
@@ -157,7 +175,7 @@ def measure(path, entry):
     capture_time = None
     entry.launch_clock = entry.capture_clock = entry.capture_edge = None
     entry.launch_delay = entry.cell_delay = entry.wire_delay = 0.0
-    entry.levels = entry.repeaters = entry.fanout = 0
+    entry.levels = entry.repeaters = entry.fanout = entry.slvt = 0
     entry.setup = entry.uncertainty = entry.external = 0.0
     for number, line, text in entry.rows:
         if text == "Fanout Delay Time Description" or set(text) == {"-"} or not text:
@@ -196,6 +214,7 @@ def measure(path, entry):
                     entry.cell_delay += delay
                     entry.levels += 1
                     entry.repeaters += bool(REPEATERS.match(cell))
+                    entry.slvt += cell.endswith("_SL")
             else:
                 entry.wire_delay += delay
             previous = pin
@@ -277,17 +296,29 @@ def stage_figures(build, stage):
     for group, rows in groups.items():
         for end, slack in rows:
             ends[end] = min(slack, ends.get(end, slack))
-    figures["failing"] = len(ends)
-    figures["groups"] = {group: len(rows) for group, rows in groups.items() if rows}
-    figures["sum"] = sum(ends.values())
+    figures["failing"] = sum(slack < 0 for slack in ends.values())
+    figures["near"] = {limit: sum(slack < limit for slack in ends.values()) for limit in (10, 25, NEAR)}
+    figures["groups"] = {group: sum(slack < 0 for end, slack in rows) for group, rows in groups.items()}
+    figures["groups"] = {group: count for group, count in figures["groups"].items() if count}
+    figures["sum"] = sum(slack for slack in ends.values() if slack < 0)
     return figures
+
+
+def print_power(build):
+    report = os.path.join(build, "reports", "global", "func_typical_power.rpt")
+    groups = read_power(report)
+    cells = [sum(values) for values in zip(*(groups[name] for name in ("Sequential", "Combinational", "Clock")))]
+    print(f"{build:32s} global  power at TT, inputs at 0.1: cells {cells[0] + cells[1]:6.2f} mW dynamic "
+          f"{cells[2]:6.3f} mW leakage, macros {groups['Macro'][0] + groups['Macro'][1]:6.2f} mW dynamic "
+          f"{groups['Macro'][2]:6.3f} mW leakage, total {groups['Total'][3]:6.2f} mW")
 
 
 def print_stage(build, stage, figures):
     groups = ", ".join(f"{group} {count}" for group, count in sorted(figures["groups"].items())) or "none"
     print(f"{build:32s} {stage:7s} cells {figures['cells']:6d}  utilization {figures['utilization']:3d}%  "
           f"SLVT {figures['slvt']:5.1f}%  WNS {figures['wns']:7.1f} ps  TNS {figures['tns']:9.1f} ps  "
-          f"failing ends {figures['failing']:5d} ({groups})")
+          f"failing ends {figures['failing']:5d} ({groups})  under 10/25/50 ps "
+          + "/".join(str(count) for count in figures["near"].values()))
     if abs(figures["sum"] - figures["tns"]) > 0.05 * figures["failing"] + 0.1:
         print(f"{'':32s} {stage:7s} note: the failing ends add up to {figures['sum']:.1f} ps")
 
@@ -296,7 +327,7 @@ def print_paths(build, stage):
     report = os.path.join(build, "reports", stage, "func_slow_classes.rpt")
     seen = set()
     print(f"{'class':26s} {'kind':10s} {'slack':>6s} {'clock':>9s} {'launch':>6s} {'cells':>5s} {'wires':>5s} "
-          f"{'lvl':>3s} {'rep':>3s} {'fo':>3s} {'setup':>5s} {'units':24s} start -> end")
+          f"{'lvl':>3s} {'rep':>3s} {'slv':>3s} {'fo':>3s} {'setup':>5s} {'units':24s} start -> end")
     for entry in read_paths(report):
         key = (entry.label, entry.start, entry.end)
         if key in seen:
@@ -306,7 +337,7 @@ def print_paths(build, stage):
         clocks += "/" + ("-" if entry.capture_clock is None else f"{entry.capture_clock:.0f}")
         units = unit(entry.start) + ">" + unit(instance(entry.end) or entry.end)
         print(f"{entry.label:26s} {path_kind(entry):10s} {entry.slack:6.1f} {clocks:>9s} {entry.launch_delay:6.1f} "
-              f"{entry.cell_delay:5.0f} {entry.wire_delay:5.0f} {entry.levels:3d} {entry.repeaters:3d} "
+              f"{entry.cell_delay:5.0f} {entry.wire_delay:5.0f} {entry.levels:3d} {entry.repeaters:3d} {entry.slvt:3d} "
               f"{entry.fanout:3d} {entry.setup:5.1f} {units:24s} {entry.start} -> {entry.end}")
 
 
@@ -323,6 +354,7 @@ def main():
     if arguments.command == "summary":
         for stage in STAGES:
             print_stage(arguments.build, stage, stage_figures(arguments.build, stage))
+        print_power(arguments.build)
         for stage in STAGES:
             print(f"\nworst paths by class, {stage}, func SS")
             print_paths(arguments.build, stage)
@@ -330,6 +362,8 @@ def main():
         for stage in STAGES:
             for build in arguments.trial:
                 print_stage(build, stage, stage_figures(build, stage))
+        for build in arguments.trial:
+            print_power(build)
 
 
 if __name__ == "__main__":

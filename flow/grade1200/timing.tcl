@@ -1,6 +1,6 @@
 # ============================================================================
-# endpoints.tcl
-# Failing ends and worst paths by class
+# timing.tcl
+# Failing ends, worst paths by class and power
 # ============================================================================
 
 set report_dir $::env(REPORT_DIR)
@@ -28,8 +28,8 @@ if {$::env(CLOCKS) eq "propagated"} {
     set_propagated_clock [all_clocks]
 }
 
-# ---------------------------------------------------------------- failing ends
-report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 -slack_max 0 \
+# ---------------------------------------------------------------- failing and near ends
+report_checks -path_delay max -format end -group_path_count 100000 -endpoint_path_count 1 -slack_max 50 \
     -digits 1 > $report_dir/${name}_ends.rpt
 report_worst_slack -max -digits 1 > $report_dir/${name}_wns.rpt
 report_tns -max -digits 1 > $report_dir/${name}_tns.rpt
@@ -51,6 +51,17 @@ class_paths worst 10
 # registers of each unit
 foreach unit {u_chain u_intake u_loader u_gate u_fetch u_array u_tracker u_final_pass u_ctrl u_bridge} {
     class_paths unit:$unit 3 -to [get_cells $unit.*]
+}
+
+# register stages of the longest pipelines
+set stages {
+    u_array.g_lane*.u_lane.magnitude* u_array.g_lane*.u_lane.square* u_array.sum3* u_array.sum4* u_array.dist_value*
+    u_gate.u_*_test.dx* u_gate.u_*_test.dy* u_gate.u_*_test.xx* u_gate.u_*_test.xy* u_gate.u_*_test.yy*
+    u_gate.u_*_test.?_low* u_gate.u_*_test.?_high* u_gate.u_*_test.?_term* u_gate.u_*_test.pass*
+    u_fetch.row* u_tracker.result_pass* u_final_pass.check_pass* u_final_pass.head*
+}
+foreach stage $stages {
+    class_paths stage:$stage 1 -to [get_cells $stage]
 }
 
 # SRAM reads and the SRAM inputs
@@ -78,3 +89,9 @@ class_paths out:res 1 -to [get_ports {res_data[*] res_valid}]
 class_paths out:chain_e 1 -to [get_ports {chain_e_data[*] chain_e_valid chain_e_last chain_e_dest[*]}]
 class_paths out:chain_w_credit 1 -to [get_ports chain_w_credit]
 class_paths out:ahb 1 -to [get_ports {hrdata[*] hreadyout hresp irq}]
+
+# ---------------------------------------------------------------- power
+# No workload is read. Every input toggles in one cycle of ten, so the
+# figures serve only to compare trials with each other.
+set_power_activity -input -activity 0.1 -duty 0.5
+report_power -digits 3 > $report_dir/${name}_power.rpt
