@@ -10,6 +10,7 @@ include tools/sim.mk
 SHELL       := /bin/bash
 .SHELLFLAGS := -eo pipefail -c
 BUILD       ?= build/flow
+SDC_DIR     ?= constraints
 PYTHON      ?= python3
 
 .PHONY: ci all synth floorplan place cts route finish gds eco equivalence picture check handoff signoff signoff-all clean clean-synth \
@@ -110,7 +111,7 @@ place: $(PLACE_DB)
 # arrivals of both modes at each corner into FOLDER/timing, one session each.
 define timing_run
 	$(call run,$(2)/timing/$(4)_$(5).log,env INPUT_DB=$(1) REPORT_DIR=$(2)/timing MODE=$(4) \
-	    MODE_SDC=constraints/$(4).sdc CORNER=$(5) PARASITICS=$(3) $(call layout,flow/timing.tcl))
+	    MODE_SDC=$(SDC_DIR)/$(4).sdc CORNER=$(5) PARASITICS=$(3) $(call layout,flow/timing.tcl))
 
 endef
 define timing
@@ -135,7 +136,7 @@ CTS_DB    = $(CTS_DIR)/4_cts.odb
 CTS_DEF   = $(CTS_DIR)/4_cts.def
 CTS_STAMP = $(CTS_DIR)/inputs.sha256
 CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/views.tcl flow/timing.tcl \
-            constraints/shift.sdc
+            $(SDC_DIR)/shift.sdc
 CTS_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) \
             $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_REACH) $(SRAM_CLOCK_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_OPTIONS) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
@@ -156,7 +157,7 @@ ROUTE_DIR   = $(BUILD)/route
 ROUTE_DB    = $(ROUTE_DIR)/5_route.odb
 ROUTE_DEF   = $(ROUTE_DIR)/5_route.def
 ROUTE_STAMP = $(ROUTE_DIR)/inputs.sha256
-ROUTE_FILES = tools/stage.tcl flow/route.tcl flow/views.tcl flow/timing.tcl constraints/shift.sdc
+ROUTE_FILES = tools/stage.tcl flow/route.tcl flow/views.tcl flow/timing.tcl $(SDC_DIR)/shift.sdc
 ROUTE_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(ROUTE_ADJUSTMENTS) $(ROUTE_ITERATIONS) $(ANTENNA_DIODE) \
               $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_OPTIONS) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
