@@ -15,7 +15,8 @@ GRADE1200_DESIGN    = $(GRADE1200_DIR)/src/design.json
 GRADE1200_TRIAL     = $(GRADE1200_DIR)/trial/flow
 GRADE1200_TRIAL0937 = $(GRADE1200_DIR)/trial0937/flow
 
-.PHONY: grade1200-sources grade1200-trial grade1200-trial-1200 grade1200-trial-0937 grade1200-global grade1200-reports
+.PHONY: grade1200-sources grade1200-trial grade1200-trial-1200 grade1200-trial-0937 grade1200-estimate grade1200-global \
+        grade1200-reports
 
 ifeq ($(BUILD),build/flow)
 
@@ -53,6 +54,19 @@ grade1200-trial: grade1200-trial-1200 grade1200-trial-0937
 	    | tee $(GRADE1200_DIR)/trial_compare.txt
 	$(PYTHON) flow/grade1200/vt_delay.py --lvt $(call slow_libs,LVT) --slvt $(call slow_libs,SLVT) \
 	    --show INVx1 NAND2x1 XOR2x1 FAx1 MAJx2 AO22x1 SDFHx1 | tee $(GRADE1200_DIR)/vt_delay.txt
+
+# ---------------------------------------------------------------- power and drop estimate
+# Sign-off extracts no parasitics from global routes, so it judges neither
+# power nor drop on a trial. The grade's workload power is taken part by
+# part from the released sign-off run, scaled by the trials' ratio at TT,
+# and its static drop is scaled with the total.
+GRADE1200_RELEASED_SIGNOFF = build/signoff/$(DESIGN)_metal3/report.json
+
+grade1200-estimate: grade1200-trial
+	$(PYTHON) flow/grade1200/paths.py estimate --trial $(GRADE1200_TRIAL) --trial $(GRADE1200_TRIAL0937) \
+	    --signoff $(GRADE1200_RELEASED_SIGNOFF) --grade-def $(GRADE1200_TRIAL)/global/5_1_global.def \
+	    --base-limits signoff/$(DESIGN).limits.toml --grade-limits signoff/$(DESIGN)_1200.limits.toml \
+	    | tee $(GRADE1200_DIR)/estimate.txt
 
 endif
 

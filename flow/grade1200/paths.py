@@ -5,9 +5,11 @@
 # ============================================================================
 
 import argparse
+import json
 import os
 import re
 import sys
+import tomllib
 
 STAGES = ("place", "global")
 NEAR = 50.0
@@ -341,6 +343,68 @@ def print_paths(build, stage):
               f"{entry.fanout:3d} {entry.setup:5.1f} {units:24s} {entry.start} -> {entry.end}")
 
 
+# ---------------------------------------------------------------- power and drop estimate
+def macro_counts(def_path):
+    counts = {}
+    for line in read_lines(def_path):
+        match = re.match(r"^\s*- \S+ (fakeram\w+) ", line)
+        if match:
+            counts[match.group(1)] = counts.get(match.group(1), 0) + 1
+    if not counts:
+        sys.exit(f"{def_path}: no SRAM macro")
+    return counts
+
+
+def sram_power(limits_path, counts):
+    with open(limits_path, "rb") as limits:
+        macro_mw = tomllib.load(limits)["power"]["macro_mw"]
+    return sum(macro_mw[name] * count for name, count in counts.items())
+
+
+def print_estimate(arguments):
+    """Scales the released sign-off's workload power and drop to the grade."""
+    grade, base = (read_power(os.path.join(build, "reports", "global", "func_typical_power.rpt"))
+                   for build in arguments.trial)
+    with open(arguments.signoff) as report:
+        figures = json.load(report)["figures"]
+    counts = macro_counts(arguments.grade_def)
+    added = sram_power(arguments.base_limits, counts), sram_power(arguments.grade_limits, counts)
+
+    # The released figures are split as the trials' reports split theirs:
+    # the SRAMs' own leakage is that of their Liberty, the rest is the cells'.
+    def dynamic(groups, names):
+        return sum(groups[name][0] + groups[name][1] for name in names)
+
+    def leakage(groups, names):
+        return sum(groups[name][2] for name in names)
+
+    cells = ("Sequential", "Combinational", "Clock")
+    released_leakage = figures["leakage_power_mw"]
+    sram_leakage = leakage(base, ["Macro"])
+    released = {
+        "cells, dynamic": figures["power_mw"] - figures["macro_power_mw"] - (released_leakage - sram_leakage),
+        "cells, leakage": released_leakage - sram_leakage,
+        "SRAMs, Liberty dynamic": figures["macro_power_mw"] - added[0] - sram_leakage,
+        "SRAMs, Liberty leakage": sram_leakage,
+        "SRAMs, added for IR": added[0],
+    }
+    ratios = {
+        "cells, dynamic": dynamic(grade, cells) / dynamic(base, cells),
+        "cells, leakage": leakage(grade, cells) / leakage(base, cells),
+        "SRAMs, Liberty dynamic": dynamic(grade, ["Macro"]) / dynamic(base, ["Macro"]),
+        "SRAMs, Liberty leakage": leakage(grade, ["Macro"]) / leakage(base, ["Macro"]),
+        "SRAMs, added for IR": added[1] / added[0],
+    }
+    print(f"{'part':24s} {'released mW':>11s} {'ratio':>7s} {'grade mW':>9s}")
+    total = 0.0
+    for part, value in released.items():
+        total += value * ratios[part]
+        print(f"{part:24s} {value:11.2f} {ratios[part]:7.3f} {value * ratios[part]:9.2f}")
+    print(f"{'total':24s} {figures['power_mw']:11.2f} {total / figures['power_mw']:7.3f} {total:9.2f}")
+    drop = figures["ir_drop_pct"] * total / figures["power_mw"]
+    print(f"static drop, scaled with the total: {figures['ir_drop_pct']:.3f}% released, {drop:.2f}% grade")
+
+
 # ---------------------------------------------------------------- commands
 def main():
     parser = argparse.ArgumentParser()
@@ -349,9 +413,19 @@ def main():
     summary.add_argument("--build", required=True)
     compare = commands.add_parser("compare", help="figures of several trials, stage by stage")
     compare.add_argument("--trial", action="append", required=True)
+    estimate = commands.add_parser("estimate", help="workload power and static drop of the grade, scaled")
+    estimate.add_argument("--trial", action="append", required=True, help="the grade's trial, then the released period's")
+    estimate.add_argument("--signoff", required=True, help="report.json of the released sign-off run")
+    estimate.add_argument("--grade-def", required=True, help="a layout of the grade, for its SRAMs")
+    estimate.add_argument("--base-limits", required=True)
+    estimate.add_argument("--grade-limits", required=True)
     arguments = parser.parse_args()
 
-    if arguments.command == "summary":
+    if arguments.command == "estimate":
+        if len(arguments.trial) != 2:
+            sys.exit("give the grade's trial and then the released period's")
+        print_estimate(arguments)
+    elif arguments.command == "summary":
         for stage in STAGES:
             print_stage(arguments.build, stage, stage_figures(arguments.build, stage))
         print_power(arguments.build)
