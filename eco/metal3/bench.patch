@@ -2,8 +2,8 @@ Release 1.3 single-candidate reject (RATIO.REJECT_SINGLE), testbench and case ge
 Applied by make after the patches of release 1.1 to a copy of tb/ and tests/; the frozen sources stay as released in 1.0.
 
 diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
---- a/tb/mantella_fmu_tb.sv	2026-12-24 07:02:05.082191069 +0000
-+++ b/tb/mantella_fmu_tb.sv	2026-12-24 07:25:41.241985192 +0000
+--- a/tb/mantella_fmu_tb.sv	2026-12-24 17:06:27.771352074 +0000
++++ b/tb/mantella_fmu_tb.sv	2026-12-24 17:08:15.045196517 +0000
 @@ -20,8 +20,8 @@
    localparam int HEADER_WORDS = 16;
    localparam int FRAME_WORDS  = 17;
@@ -129,7 +129,7 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
      wait_chain_idle(20000);
    endtask
  
-@@ -2018,6 +2065,265 @@
+@@ -2018,6 +2065,401 @@
      next_frame(6, 1'b1);
      complete_frame(6);
      wait_chain_idle(20000);
@@ -144,26 +144,28 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
 +  // Frame A of the entry cases is aborted in Match before any own landmark,
 +  // so the abort ends when the bench sends its landmark end record, and the
 +  // restarted frame's Load entry follows that beat by a fixed number of
-+  // cycles. Each point writes RATIO and then DIST_MAX from an hclk edge whose
-+  // phase to clk lies in a fixed band, so the crossing performs both writes
-+  // in the same cycles at every point, and sends the end record at its own
-+  // offset from that edge, so the Load entry moves with the offset cycle for
-+  // cycle. The bench checks the phase, the fixed latency from the end record
-+  // to kp_ready and the step of the end record from port events. Each window
-+  // holds four consecutive offsets, and its register must go from the old
-+  // value to the new one exactly once inside it. Between the last point with
-+  // the old value and the first with the new one the entry has moved by one
-+  // cycle past the write, so one of the two points has the write in the
-+  // cycle of the Load entry.
-+  localparam int  ENTRY_ABORTED        = 7;
-+  localparam int  ENTRY_RESTARTED      = 8;      // four frames, RATIO old or new by DIST_MAX old or new
-+  localparam int  ENTRY_WRITE_HCYCLES  = 4;
-+  localparam int  ENTRY_POINTS         = 8;
-+  localparam int  ENTRY_WINDOW         = 4;
-+  localparam int  ENTRY_OFFSETS [ENTRY_POINTS] = '{15, 16, 17, 18, 34, 35, 36, 37};
-+  localparam real ENTRY_PHASE_LOW_NS   = 0.02;
-+  localparam real ENTRY_PHASE_HIGH_NS  = 0.27;
-+  localparam real ENTRY_JITTER_NS      = 0.3;
++  // cycles. Each point writes RATIO and then DIST_MAX from an anchor hclk
++  // edge and sends the end record a number of clk cycles after the anchor,
++  // so the Load entry moves against the writes one cycle a point.
++  //
++  // Every anchor sees the same count of clk edges up to each hclk edge that
++  // the writes span, with no edge nearer than EDGE_GUARD_NS, so the
++  // crossings take the same cycles at every point whatever the two periods.
++  // A first point, with the end record sent after both writes, gives the
++  // write times, the step of the end record and the latency to kp_ready from
++  // port events. The writes then start late enough for the sweep to begin
++  // ENTRY_ROOM points before the last offset at which the interface rules
++  // give the old values, and it ends ENTRY_ROOM points after the first at
++  // which they give the new ones. Each register must change from old to new
++  // exactly once, so that one point has its write in the cycle of the Load
++  // entry.
++  localparam int ENTRY_ABORTED      = 7;
++  localparam int ENTRY_RESTARTED    = 8;      // four frames, RATIO old or new by DIST_MAX old or new
++  localparam int ENTRY_ROOM         = 2;
++  localparam int ENTRY_POINT_LIMIT  = 160;
++  localparam int ENTRY_ANCHOR_LIMIT = 100000;
++
++  localparam real HCLK_PERIOD_NS = HCLK_HIGH_NS + HCLK_LOW_NS;
 +
 +  bit     entry_watch;
 +  longint entry_eof_cycle;
@@ -185,18 +187,70 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
 +    end
 +  end
 +
-+  // an hclk edge that follows a clk edge by a time inside the band
-+  task automatic wait_entry_anchor();
++  // ---------------------------------------------------------------- anchors
++  int  entry_edges;
++  int  entry_counts[$];
++  real entry_anchor_phase;
++
++  function automatic real clk_phase(real at);
 +    real phase;
++    phase = at - clock_period_ns / 2.0;
++    return phase - $floor(phase / clock_period_ns) * clock_period_ns;
++  endfunction
++
++  function automatic longint clk_edges_by(real at);
++    return longint'($floor((at - clock_period_ns / 2.0) / clock_period_ns));
++  endfunction
++
++  // nearest clk edge to the hclk edges from start on, over entry_edges periods
++  function automatic real entry_clearance(real start);
++    real nearest;
++    real phase;
++    nearest = clock_period_ns;
++    for (int k = 0; k <= entry_edges; k++) begin
++      phase = clk_phase(start + k * HCLK_PERIOD_NS);
++      if (phase < nearest)
++        nearest = phase;
++      if (clock_period_ns - phase < nearest)
++        nearest = clock_period_ns - phase;
++    end
++    return nearest;
++  endfunction
++
++  function automatic bit entry_counts_match(real start);
++    for (int k = 0; k <= entry_edges; k++)
++      if (clk_edges_by(start + k * HCLK_PERIOD_NS) - clk_edges_by(start) != entry_counts[k])
++        return 1'b0;
++    return 1'b1;
++  endfunction
++
++  // A new reference is the first edge that keeps a quarter of the widest
++  // clearance that entry_edges + 1 edges can always have; later anchors
++  // repeat its edge counts.
++  task automatic wait_entry_anchor(bit new_reference);
++    int waited;
++    waited = 0;
 +    forever begin
 +      @(posedge hclk);
-+      phase = $realtime - clock_period_ns / 2.0;
-+      phase = phase - $floor(phase / clock_period_ns) * clock_period_ns;
-+      if (phase >= ENTRY_PHASE_LOW_NS && phase <= ENTRY_PHASE_HIGH_NS)
++      waited++;
++      if (waited > ENTRY_ANCHOR_LIMIT) begin
++        finish_fail($sformatf("entry sweep: no anchor edge in %0d hclk cycles", ENTRY_ANCHOR_LIMIT));
++        return;
++      end
++      if (new_reference) begin
++        if (entry_clearance($realtime) >= clock_period_ns / (4.0 * (entry_edges + 1))) begin
++          entry_counts.delete();
++          for (int k = 0; k <= entry_edges; k++)
++            entry_counts.push_back(int'(clk_edges_by($realtime + k * HCLK_PERIOD_NS) - clk_edges_by($realtime)));
++          entry_anchor_phase = clk_phase($realtime);
++          break;
++        end
++      end else if (entry_clearance($realtime) >= EDGE_GUARD_NS && entry_counts_match($realtime))
 +        break;
 +    end
 +  endtask
 +
++  // ---------------------------------------------------------------- one point
 +  function automatic int entry_frame(int ratio_new, int dist_new);
 +    return ENTRY_RESTARTED + ratio_new + 2 * dist_new;
 +  endfunction
@@ -210,192 +264,274 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
 +    return 1'b1;
 +  endfunction
 +
-+  task automatic entry_sweep();
++  logic [31:0] entry_ratio_value [2];
++  logic [31:0] entry_dist_value [2];
++  int          entry_point_count;
++
++  // results of the last point, times from its anchor
++  real    entry_times [4];
++  real    entry_eof_at;
++  real    entry_ready_at;
++  real    entry_phase;
++  longint entry_offset;
++  longint entry_eof_offset;
++  longint entry_ready_latency;
++  int     entry_ratio_taken;
++  int     entry_dist_taken;
++
++  // Sends the end record offset clk cycles after the anchor, or two cycles
++  // after both writes complete where offset is 0.
++  task automatic entry_point(int offset, int write_hcycles, bit new_reference);
 +    logic [31:0] ctrl;
-+    logic [31:0] ratio_value [2];
-+    logic [31:0] dist_value [2];
 +    logic [131:0] end_record;
-+    real     anchor_time;
-+    longint  anchor_cycle;
-+    real     times [4];
-+    real     first_times [4];
-+    longint  eof_step;
-+    longint  ready_latency;
-+    int      current;
-+    int      restarted;
-+    int      ratio_taken;
-+    int      dist_taken;
-+    int      ratio_count [2];
-+    int      dist_count [2];
-+    int      ratio_flips;
-+    int      dist_flips;
-+    int      ratio_last;
-+    int      dist_last;
-+    longint  start;
++    real    anchor_time;
++    longint anchor_cycle;
++    longint start;
++    int     current;
++    int     restarted;
++    bit     writes_done;
 +
 +    ctrl = CTRL_ENABLE | (instance_number << 4);
-+    ratio_value[0] = field(entry_frame(0, 0), FIELD_RATIO);
-+    ratio_value[1] = field(entry_frame(1, 0), FIELD_RATIO);
-+    dist_value[0] = field(entry_frame(0, 0), FIELD_DIST_MAX);
-+    dist_value[1] = field(entry_frame(0, 1), FIELD_DIST_MAX);
 +    end_record = '0;
 +    end_record[127] = 1'b1;
 +    end_record[128] = 1'b1;
 +    end_record[130:129] = 2'(instance_number);
-+    ratio_count = '{0, 0};
-+    dist_count = '{0, 0};
-+    ratio_flips = 0;
-+    dist_flips = 0;
-+    ratio_last = 0;
-+    dist_last = 0;
-+    configure(entry_frame(0, 0));
++    current = entry_point_count % 2;
++    entry_point_count++;
 +
-+    for (int point = 0; point < ENTRY_POINTS; point++) begin
-+      int offset;
-+      offset = ENTRY_OFFSETS[point];
-+      current = point % 2;
++    // frame A, aborted in Match with no own landmark sent
++    kp_next = field(ENTRY_ABORTED, FIELD_KP_START);
++    kp_stop = kp_end(ENTRY_ABORTED);
++    next_frame(ENTRY_ABORTED, 1'b0);
++    wait_load_done();
++    own_allowed = 1'b1;
++    reg_write(REG_CTRL, ctrl | CTRL_ABORT);
 +
-+      // frame A, aborted in Match with no own landmark sent
-+      kp_next = field(ENTRY_ABORTED, FIELD_KP_START);
-+      kp_stop = kp_end(ENTRY_ABORTED);
-+      next_frame(ENTRY_ABORTED, 1'b0);
-+      wait_load_done();
-+      own_allowed = 1'b1;
-+      reg_write(REG_CTRL, ctrl | CTRL_ABORT);
++    // the restarted frame's keypoints wait for its Load
++    restarted = entry_frame(current, current);
++    kp_next = field(restarted, FIELD_KP_START);
++    kp_stop = kp_end(restarted);
++    kp_limit = kp_stop;
++    kp_mark_index = kp_stop - 1;
++    kp_open();
 +
-+      // the restarted frame's keypoints wait for its Load
-+      restarted = entry_frame(current, current);
-+      kp_next = field(restarted, FIELD_KP_START);
-+      kp_stop = kp_end(restarted);
-+      kp_limit = kp_stop;
-+      kp_mark_index = kp_stop - 1;
-+      kp_open();
-+
-+      // end record and both writes, timed from one anchor edge
-+      entry_eof_cycle = -1;
-+      entry_ready_cycle = -1;
-+      entry_watch = 1'b1;
-+      wait_entry_anchor();
-+      anchor_time = $realtime;
-+      anchor_cycle = cycle;
-+      fork
-+        begin
-+          wait_hclk(ENTRY_WRITE_HCYCLES);
-+          reg_write(REG_RATIO, ratio_value[1 - current]);
-+          times[0] = ahb_sample_time - anchor_time;
-+          times[1] = ahb_complete_time - anchor_time;
-+          reg_write(REG_DIST_MAX, dist_value[1 - current]);
-+          times[2] = ahb_sample_time - anchor_time;
-+          times[3] = ahb_complete_time - anchor_time;
-+        end
-+        begin
++    // end record and both writes, timed from one anchor edge
++    entry_eof_cycle = -1;
++    entry_ready_cycle = -1;
++    entry_watch = 1'b1;
++    writes_done = 1'b0;
++    wait_entry_anchor(new_reference);
++    anchor_time = $realtime;
++    anchor_cycle = cycle;
++    entry_phase = clk_phase(anchor_time);
++    fork
++      begin
++        wait_hclk(write_hcycles);
++        reg_write(REG_RATIO, entry_ratio_value[1 - current]);
++        entry_times[0] = ahb_sample_time - anchor_time;
++        entry_times[1] = ahb_complete_time - anchor_time;
++        reg_write(REG_DIST_MAX, entry_dist_value[1 - current]);
++        entry_times[2] = ahb_sample_time - anchor_time;
++        entry_times[3] = ahb_complete_time - anchor_time;
++        writes_done = 1'b1;
++      end
++      begin
++        entry_offset = 0;
++        if (offset > 0) begin
 +          repeat (offset) @(posedge clk);
-+          #(0.1);
-+          push_beat(end_record);
++          entry_offset = offset;
++        end else begin
++          while (!writes_done) begin
++            @(posedge clk);
++            entry_offset++;
++          end
++          repeat (2) @(posedge clk);
++          entry_offset += 2;
 +        end
-+      join
-+      wait_abort_over();
-+      entry_watch = 1'b0;
-+      if (entry_eof_cycle < 0 || entry_ready_cycle < 0) begin
-+        finish_fail("entry sweep: end record or kp_ready not seen");
++        @(negedge clk);
++        push_beat(end_record);
++      end
++    join
++    wait_abort_over();
++    entry_watch = 1'b0;
++    if (entry_eof_cycle < 0 || entry_ready_cycle < 0) begin
++      finish_fail("entry sweep: end record or kp_ready not seen");
++      return;
++    end
++    entry_eof_offset = entry_eof_cycle - anchor_cycle;
++    entry_ready_latency = entry_ready_cycle - entry_eof_cycle;
++    entry_eof_at = entry_eof_time - anchor_time;
++    entry_ready_at = entry_ready_time - anchor_time;
++
++    // the restarted frame, its records kept to be matched afterwards
++    res_capture = 1'b1;
++    res_captured.delete();
++    arm_frame(restarted);
++    wait_load_done();
++    own_allowed = 1'b1;
++    start = cycle;
++    while (res_captured.size() == 0 || !res_captured[res_captured.size() - 1][63]) begin
++      @(posedge clk);
++      if (cycle - start > 20000) begin
++        finish_fail($sformatf("entry offset %0d: no terminator", entry_offset));
 +        return;
 +      end
-+
-+      // fixed phase, fixed latency and a step of one cycle
-+      if (point == 0) begin
-+        first_times = times;
-+        eof_step = entry_eof_cycle - anchor_cycle - offset;
-+        ready_latency = entry_ready_cycle - entry_eof_cycle;
-+      end
-+      foreach (times[i])
-+        if (times[i] - first_times[i] > ENTRY_JITTER_NS || first_times[i] - times[i] > ENTRY_JITTER_NS)
-+          fail($sformatf("entry point %0d: write event %0d at %0.3f ns from the anchor, %0.3f ns at the first",
-+                         point, i, times[i], first_times[i]));
-+      if (entry_eof_cycle - anchor_cycle - offset != eof_step)
-+        fail($sformatf("entry point %0d: end record %0d cycles after the anchor", point,
-+                       entry_eof_cycle - anchor_cycle));
-+      if (entry_ready_cycle - entry_eof_cycle != ready_latency)
-+        fail($sformatf("entry point %0d: kp_ready rose %0d cycles after the end record, %0d at the first",
-+                       point, entry_ready_cycle - entry_eof_cycle, ready_latency));
-+
-+      // the restarted frame, its records kept to be matched afterwards
-+      res_capture = 1'b1;
-+      res_captured.delete();
-+      arm_frame(restarted);
-+      wait_load_done();
-+      own_allowed = 1'b1;
-+      start = cycle;
-+      while (res_captured.size() == 0 || !res_captured[res_captured.size() - 1][63]) begin
-+        @(posedge clk);
-+        if (cycle - start > 20000) begin
-+          finish_fail($sformatf("entry point %0d: no terminator", point));
-+          return;
++    end
++    wait_frame_done();
++    res_capture = 1'b0;
++    entry_ratio_taken = -1;
++    entry_dist_taken = -1;
++    for (int ratio_new = 0; ratio_new < 2; ratio_new++)
++      for (int dist_new = 0; dist_new < 2; dist_new++)
++        if (same_records(entry_frame(ratio_new == 1 ? 1 - current : current,
++                                     dist_new == 1 ? 1 - current : current))) begin
++          entry_ratio_taken = ratio_new;
++          entry_dist_taken = dist_new;
 +        end
-+      end
-+      wait_frame_done();
-+      res_capture = 1'b0;
-+      ratio_taken = -1;
-+      dist_taken = -1;
-+      for (int ratio_new = 0; ratio_new < 2; ratio_new++)
-+        for (int dist_new = 0; dist_new < 2; dist_new++)
-+          if (same_records(entry_frame(ratio_new == 1 ? 1 - current : current,
-+                                       dist_new == 1 ? 1 - current : current))) begin
-+            ratio_taken = ratio_new;
-+            dist_taken = dist_new;
-+          end
-+      if (ratio_taken < 0) begin
-+        fail($sformatf("entry point %0d: restarted frame's %0d records match no RATIO and DIST_MAX values",
-+                       point, res_captured.size()));
-+        continue;
-+      end
-+      if (point < ENTRY_WINDOW) begin
-+        ratio_count[ratio_taken]++;
-+        ratio_flips += point > 0 && ratio_taken != ratio_last;
-+        ratio_last = ratio_taken;
-+      end else begin
-+        dist_count[dist_taken]++;
-+        dist_flips += point > ENTRY_WINDOW && dist_taken != dist_last;
-+        dist_last = dist_taken;
-+      end
-+      note($sformatf("entry point %0d: end record %0d, kp_ready %0d, RATIO %s, DIST_MAX %s", point,
-+                     entry_eof_cycle - anchor_cycle, entry_ready_cycle - anchor_cycle,
-+                     ratio_taken ? "new" : "old", dist_taken ? "new" : "old"));
-+      restarted = entry_frame(ratio_taken ? 1 - current : current, dist_taken ? 1 - current : current);
++    if (entry_ratio_taken < 0) begin
++      fail($sformatf("entry offset %0d: restarted frame's %0d records match no RATIO and DIST_MAX values",
++                     entry_offset, res_captured.size()));
++      entry_ratio_taken = 0;
++      entry_dist_taken = 0;
++    end else begin
++      restarted = entry_frame(entry_ratio_taken ? 1 - current : current, entry_dist_taken ? 1 - current : current);
 +      reg_expect(REG_MATCH_COUNT, field(restarted, FIELD_COUNTERS + 4), "entry sweep MATCH_COUNT");
++    end
++    note($sformatf("entry offset %0d: end record %0d, kp_ready %0d, RATIO %s, DIST_MAX %s", entry_offset,
++                   entry_eof_offset, entry_eof_offset + entry_ready_latency,
++                   entry_ratio_taken ? "new" : "old", entry_dist_taken ? "new" : "old"));
 +
-+      // a write sampled after the entry acts on the next frame, one completed
-+      // before the end record on the restarted frame
-+      if (entry_ready_time < times[0] + anchor_time && ratio_taken)
-+        fail($sformatf("entry point %0d: RATIO written after the Load entry used by the restarted frame", point));
-+      if (entry_ready_time < times[2] + anchor_time && dist_taken)
-+        fail($sformatf("entry point %0d: DIST_MAX written after the Load entry used by the restarted frame", point));
-+      if (entry_eof_time > times[1] + anchor_time && !ratio_taken)
-+        fail($sformatf("entry point %0d: RATIO written before the end record missed the restarted frame", point));
-+      if (entry_eof_time > times[3] + anchor_time && !dist_taken)
-+        fail($sformatf("entry point %0d: DIST_MAX written before the end record missed the restarted frame", point));
++    // a write sampled after the entry acts on the next frame, one completed
++    // before the end record on the restarted frame
++    if (entry_ready_at < entry_times[0] && entry_ratio_taken)
++      fail($sformatf("entry offset %0d: RATIO written after the Load entry used by the restarted frame", entry_offset));
++    if (entry_ready_at < entry_times[2] && entry_dist_taken)
++      fail($sformatf("entry offset %0d: DIST_MAX written after the Load entry used by the restarted frame", entry_offset));
++    if (entry_eof_at > entry_times[1] && !entry_ratio_taken)
++      fail($sformatf("entry offset %0d: RATIO written before the end record missed the restarted frame", entry_offset));
++    if (entry_eof_at > entry_times[3] && !entry_dist_taken)
++      fail($sformatf("entry offset %0d: DIST_MAX written before the end record missed the restarted frame", entry_offset));
 +
-+      // the frame after takes both new values
-+      if (!ratio_taken || !dist_taken) begin
-+        restarted = entry_frame(1 - current, 1 - current);
-+        kp_next = field(restarted, FIELD_KP_START);
-+        kp_stop = kp_end(restarted);
-+        next_frame(restarted, 1'b0);
-+        complete_frame(restarted);
++    // the frame after takes both new values
++    if (!entry_ratio_taken || !entry_dist_taken) begin
++      restarted = entry_frame(1 - current, 1 - current);
++      kp_next = field(restarted, FIELD_KP_START);
++      kp_stop = kp_end(restarted);
++      next_frame(restarted, 1'b0);
++      complete_frame(restarted);
++    end
++  endtask
++
++  // ---------------------------------------------------------------- sweep
++  task automatic entry_sweep();
++    longint length;
++    int     write_hcycles;
++    int     first_offset;
++    int     last_offset;
++    real    shift;
++    real    eof_base;
++    real    needed;
++    real    first_times [4];
++    longint eof_step;
++    longint ready_latency;
++    int     taken [2][ENTRY_POINT_LIMIT];
++    int     points;
++    int     certain_old [2];
++    int     certain_new [2];
++    int     changes [2];
++    string  names [2];
++
++    names = '{"RATIO", "DIST_MAX"};
++    entry_ratio_value[0] = field(entry_frame(0, 0), FIELD_RATIO);
++    entry_ratio_value[1] = field(entry_frame(1, 0), FIELD_RATIO);
++    entry_dist_value[0] = field(entry_frame(0, 0), FIELD_DIST_MAX);
++    entry_dist_value[1] = field(entry_frame(0, 1), FIELD_DIST_MAX);
++    entry_point_count = 0;
++    configure(entry_frame(0, 0));
++
++    // length of one write bounds the hclk edges of a first point
++    @(posedge hclk);
++    length = hcycle;
++    reg_write(REG_RATIO, entry_ratio_value[0]);
++    length = hcycle - length;
++    write_hcycles = 1;
++    entry_edges = write_hcycles + 2 * int'(length + 2);
++
++    // first point: end record after both writes, which act on the restarted frame
++    entry_point(0, write_hcycles, 1'b1);
++    eof_step = entry_eof_offset - entry_offset;
++    ready_latency = entry_ready_latency;
++
++    // later writes, so that ENTRY_ROOM points lie before the first certain one
++    needed = real'(ready_latency + eof_step + ENTRY_ROOM + 2) * clock_period_ns;
++    if (entry_times[0] < needed)
++      write_hcycles += int'($ceil((needed - entry_times[0]) / HCLK_PERIOD_NS));
++    shift = real'(write_hcycles - 1) * HCLK_PERIOD_NS;
++    entry_edges = int'($ceil((entry_times[3] + shift) / HCLK_PERIOD_NS)) + 2;
++
++    // offsets from ENTRY_ROOM before the last certain old one to ENTRY_ROOM
++    // after the first certain new one, with a cycle kept for the phase
++    eof_base = entry_eof_at - real'(entry_offset) * clock_period_ns + entry_phase;
++    first_offset = int'($floor((entry_times[0] + shift - real'(ready_latency) * clock_period_ns - eof_base)
++                               / clock_period_ns)) - ENTRY_ROOM;
++    last_offset = int'($ceil((entry_times[3] + shift + HCLK_PERIOD_NS - eof_base) / clock_period_ns)) + ENTRY_ROOM + 1;
++    note($sformatf("entry sweep: period %0.4f ns, writes %0d hclk cycles after the anchor, end record step %0d, kp_ready %0d cycles after it, offsets %0d to %0d",
++                   clock_period_ns, write_hcycles, eof_step, ready_latency, first_offset, last_offset));
++    if (first_offset < 1 || last_offset - first_offset + 1 > ENTRY_POINT_LIMIT) begin
++      finish_fail($sformatf("entry sweep: offsets %0d to %0d", first_offset, last_offset));
++      return;
++    end
++
++    points = 0;
++    certain_old = '{0, 0};
++    certain_new = '{0, 0};
++    for (int offset = first_offset; offset <= last_offset; offset++) begin
++      entry_point(offset, write_hcycles, offset == first_offset);
++      if (offset == first_offset)
++        first_times = entry_times;
++
++      // same crossing cycles, a step of one cycle and a fixed latency
++      foreach (entry_times[i])
++        if (entry_times[i] - first_times[i] > HCLK_PERIOD_NS / 2.0 || first_times[i] - entry_times[i] > HCLK_PERIOD_NS / 2.0)
++          fail($sformatf("entry offset %0d: write event %0d at %0.3f ns from the anchor, %0.3f ns at the first",
++                         offset, i, entry_times[i], first_times[i]));
++      if (entry_eof_offset - offset != eof_step)
++        fail($sformatf("entry offset %0d: end record %0d cycles after the anchor", offset, entry_eof_offset));
++      if (entry_ready_latency != ready_latency)
++        fail($sformatf("entry offset %0d: kp_ready rose %0d cycles after the end record, %0d at the first",
++                       offset, entry_ready_latency, ready_latency));
++
++      taken[0][points] = entry_ratio_taken;
++      taken[1][points] = entry_dist_taken;
++      points++;
++      for (int register_index = 0; register_index < 2; register_index++) begin
++        certain_old[register_index] += entry_ready_at < entry_times[2 * register_index];
++        certain_new[register_index] += entry_eof_at > entry_times[2 * register_index + 1];
 +      end
 +    end
 +
-+    note($sformatf("entry sweep: RATIO old %0d new %0d, DIST_MAX old %0d new %0d", ratio_count[0],
-+                   ratio_count[1], dist_count[0], dist_count[1]));
-+    if (ratio_flips != 1 || ratio_last != 1)
-+      fail($sformatf("RATIO window: %0d old and %0d new, not one change from old to new", ratio_count[0],
-+                     ratio_count[1]));
-+    if (dist_flips != 1 || dist_last != 1)
-+      fail($sformatf("DIST_MAX window: %0d old and %0d new, not one change from old to new", dist_count[0],
-+                     dist_count[1]));
++    // one change from old to new, inside the points the rules leave free
++    for (int register_index = 0; register_index < 2; register_index++) begin
++      changes[register_index] = 0;
++      for (int i = 1; i < points; i++)
++        changes[register_index] += taken[register_index][i] != taken[register_index][i - 1];
++      note($sformatf("entry sweep: %s %0d points, %0d certain old, %0d certain new, %0d changes", names[register_index],
++                     points, certain_old[register_index], certain_new[register_index],
++                     changes[register_index]));
++      if (certain_old[register_index] < ENTRY_ROOM || certain_new[register_index] < ENTRY_ROOM)
++        fail($sformatf("%s sweep: %0d points certain old and %0d certain new, fewer than %0d on a side",
++                       names[register_index], certain_old[register_index], certain_new[register_index], ENTRY_ROOM));
++      if (changes[register_index] != 1 || taken[register_index][0] != 0
++          || taken[register_index][points - 1] != 1)
++        fail($sformatf("%s sweep: %0d changes, first %s, last %s, not one change from old to new",
++                       names[register_index], changes[register_index],
++                       taken[register_index][0] ? "new" : "old",
++                       taken[register_index][points - 1] ? "new" : "old"));
++    end
    endtask
  
    // ==========================================================================
-@@ -2119,7 +2425,7 @@
+@@ -2119,7 +2561,7 @@
      reg_write(REG_GATE_THR, 32'hFFFF_FFFF);
      reg_expect(REG_GATE_THR, 32'hFFFF, "GATE_THR width");
      reg_write(REG_RATIO, 32'hFFFF_FFFF);
@@ -404,7 +540,7 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
      reg_write(REG_IRQ_EN, 32'hFFFF_FFFF);
      reg_expect(REG_IRQ_EN, 32'h1, "IRQ_EN width");
      reg_write(REG_DIST_MAX, 32'hFFFF_FFFF);
-@@ -2130,7 +2436,7 @@
+@@ -2130,7 +2572,7 @@
      reg_expect(REG_GRID, 32'h0, "GRID reserved bits");
      reg_write(REG_GATE_THR, 32'hFFFF_0000);
      reg_expect(REG_GATE_THR, 32'h0, "GATE_THR reserved bits");
@@ -413,7 +549,7 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
      reg_expect(REG_RATIO, 32'h0, "RATIO reserved bits");
      reg_write(REG_IRQ_EN, 32'hFFFF_FFFE);
      reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN reserved bits");
-@@ -2145,13 +2451,17 @@
+@@ -2145,13 +2587,17 @@
      reg_write(REG_GATE_THR, 32'hABCD_8421);
      reg_expect(REG_GATE_THR, 32'h8421, "GATE_THR");
      reg_write(REG_RATIO, 32'h0000_015A);
@@ -433,7 +569,7 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
  
      // read-only registers ignore writes
      reg_write(REG_ID, 32'h0);
-@@ -2256,6 +2566,7 @@
+@@ -2256,6 +2702,7 @@
      reg_expect(REG_IRQ_EN, 32'h0, "IRQ_EN after the core reset");
      reg_expect(REG_STATUS, 32'h0, "STATUS after the core reset");
      reg_expect(REG_DIST_MAX, NO_CEILING, "DIST_MAX after the core reset");
@@ -441,7 +577,7 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
    endtask
  
    // ==========================================================================
-@@ -2379,7 +2690,8 @@
+@@ -2379,7 +2826,8 @@
        "frames":       test_frames();
        "ceiling":      test_frame_sequence();
        "gate_corners": test_frame_sequence();
@@ -451,8 +587,8 @@ diff -ruN a/tb/mantella_fmu_tb.sv b/tb/mantella_fmu_tb.sv
        "chain":        test_chain();
        "core_reset":   test_core_reset();
        "fabric_reset": test_fabric_reset();
---- a/tests/gen_cases.py	2026-12-24 07:02:05.078829375 +0000
-+++ b/tests/gen_cases.py	2026-12-24 07:04:47.401076552 +0000
+--- a/tests/gen_cases.py	2026-12-24 17:06:27.772163666 +0000
++++ b/tests/gen_cases.py	2026-12-24 17:06:27.781018219 +0000
 @@ -9,6 +9,7 @@
  import pathlib
  import random
