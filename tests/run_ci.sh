@@ -60,6 +60,10 @@ step metal3_sources  make metal3-sources
 step metal3_model    bash -c 'cd build/metal3/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
 step metal3_function signoff run signoff/mantella_fmu_metal3.toml --only lock,design,bench,mutants,coverage \
                          --out build/signoff/ci-metal3-function -j "$THREADS"
+# The 1.3 testbench at the 1.2 GHz period as well, as the sign-off command
+# runs it.
+step metal3_periods  python3 tests/bench_periods.py --config signoff/mantella_fmu_metal3.toml --period 0.8333 \
+                         --out build/periods-ci --threads "$THREADS"
 
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture

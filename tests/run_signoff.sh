@@ -263,6 +263,16 @@ step metal3_criteria    python3 tests/exit_criteria.py --report build/signoff/ma
                             --chain $METAL3/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/metal3_criteria.log"
 
+
+# ================================================================ testbench at other core clock periods
+# The testbenches of 1.0, 1.1 and 1.3 as the sign-off command runs them, at
+# the periods of 1.0667 GHz, 1.2 GHz and 0.8 GHz.
+if [ "$ALL" -eq 1 ]; then
+step bench_periods      python3 tests/bench_periods.py --config "$CONFIG" "$ECO1_CONFIG" "$METAL3_CONFIG" \
+                            --period 0.9375 0.8333 1.25 --out build/periods --threads 4 --jobs 3
+tail -n 10 "$LOGS/bench_periods.log"
+fi
+
 echo
 if [ "$failed" -ne 0 ]; then
     echo "failed: ${failures[*]}"
