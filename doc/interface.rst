@@ -399,8 +399,11 @@ Configuration register written during an abort  Takes effect at the Load that en
 Abort written in Final or Done                  Ignored; the frame completes
 Own landmark beats during Load                  Held in the slots and matched in Match
 Keypoint beats outside Load                     Not accepted (``kp_ready`` low)
-Access pending when ``rst_n`` asserts           Completes with ERROR; a write may or may not
-                                                have taken effect before the reset
+Access pending when ``rst_n`` asserts           Completes with ERROR, or with OKAY if it
+                                                completes within three ``hclk`` periods of the
+                                                assertion, which the core reset takes to reach
+                                                the fabric side; a write may or may not have
+                                                taken effect before the reset
 Access pending when ``hresetn`` asserts         Abandoned; a write may or may not take effect,
                                                 and nothing else changes
 Access in the first cycles after ``hresetn``    Performed; ``hreadyout`` stays low until the
@@ -435,7 +438,8 @@ and its credits, the slots, the pipelines and the counters. The memories
 keep their contents, which the next Load rewrites. While the core is in
 reset, ``kp_ready``, ``res_valid``, ``chain_e_valid`` and ``chain_w_credit``
 are low from the second ``clk`` edge after ``rst_n`` falls, and AHB-Lite
-accesses receive ERROR. The grant of ten credits starts within eight ``clk``
+accesses that complete more than three ``hclk`` periods after it falls
+receive ERROR. The grant of ten credits starts within eight ``clk``
 cycles after ``rst_n`` rises. The fabric side is not reset.
 
 9.2 Fabric reset
