@@ -1037,8 +1037,8 @@ coarser array lengthens the current paths in the macro's own grid.
 
 The feed points are generated from the routed layout, and the sign-off
 configuration includes them. The analysis takes 2.0 mW for each 256x256 macro
-and 0.6 mW for each smaller one, 10.4 mW for the eight, because the abstract
-models carry no power data. All IR figures of the block are therefore
+and 0.6 mW for each smaller one, 10.4 mW for the eight, because the kit's
+SRAM views are placeholder models whose power stands for no real memory. All IR figures of the block are therefore
 estimates.
 
 The sign-off runs of r07 to r09 gave the drops of the following table, against 21 mV
@@ -1445,8 +1445,8 @@ changes are patches in ``eco/metal3``, which make applies after those of
 release 1.1 to a copy of the frozen sources.
 
 The change is made with the spare cells of release 1.2 alone, as a
-metal-only stage on the routed 1.2 database (``make metal3``,
-``flow/metal3/eco.tcl``). No cell is added, removed, moved or resized, and
+metal-only stage on the routed 1.2 database (``make metal3``, with
+``flow/metal3/reroute.tcl``, ``splice.py`` and ``final.tcl``). No cell is added, removed, moved or resized, and
 decap and filler stay in place. The stage frees each spare that the fix uses
 from its tie net, wires it to the nets of the table in Section 16.3, and
 moves the two pins of release 1.2 that the fix takes over. Only the nets

@@ -270,12 +270,21 @@ placed cells                     35,636              35,636
 cell area                        6,009.0 um2         6,009.0 um2
 spares free                      561                 551
 wire length                      418,312 um          418,574 um
-power (workload, TT)             50.67 mW            50.67 mW (estimate)
-static IR drop                   2.362%              2.362% (estimate)
+power (workload, TT)             50.67 mW (est.)     50.67 mW (est.)
+static IR drop                   2.362% (est.)       2.362% (est.)
 DRC (sign-off deck)              0                   0
 LVS                              pass                pass
 nets rerouted                    432 (on 1.1)        27 (on 1.2)
 ===============================  ==================  ==================
+
+Power and IR drop are estimates in both columns, for the same reasons. The
+power is the sign-off's at TT from the workload's activity, and 24.3 mW of
+it is the eight SRAMs, about 3.0 mW each in the instance report of the 1.3
+power check. That share comes from the internal-power tables of the kit's
+placeholder SRAM views, the only power data of the memories. The IR drop
+takes each SRAM at the power that the specification's limits assume for it
+(2.0 mW for a 256 x 256 bank and 0.6 mW for a smaller one) and feeds the
+grid at the assumed bump positions of the specification, Section 10.
 
 The functional hold at FF fell by 0.21 ps and the SS setup rose by 0.82 ps
 on paths that the fix does not touch, from the coupling of the new wires
