@@ -278,13 +278,14 @@ nets rerouted                    432 (on 1.1)        27 (on 1.2)
 ===============================  ==================  ==================
 
 Power and IR drop are estimates in both columns, for the same reasons. The
-power is the sign-off's at TT from the workload's activity, and 24.3 mW of
-it is the eight SRAMs, about 3.0 mW each in the instance report of the 1.3
-power check. That share comes from the internal-power tables of the kit's
-placeholder SRAM views, the only power data of the memories. The IR drop
-takes each SRAM at the power that the specification's limits assume for it
-(2.0 mW for a 256 x 256 bank and 0.6 mW for a smaller one) and feeds the
-grid at the assumed bump positions of the specification, Section 10.
+power is the sign-off's at TT from the workload's activity. Of its 50.67 mW,
+24.3 mW come from the internal-power tables of the kit's placeholder SRAM
+views (about 3.0 mW a macro in the instance report of the 1.3 power check),
+and 10.4 mW are the SRAM power that the specification's limits assume
+(2.0 mW for a 256 x 256 bank and 0.6 mW for a smaller one), which the check
+adds to the instances' sum of 40.27 mW. The IR drop rests on the same
+assumed SRAM power and on the bump positions that the specification assumes
+in Section 10.
 
 The functional hold at FF fell by 0.21 ps and the SS setup rose by 0.82 ps
 on paths that the fix does not touch, from the coupling of the new wires
