@@ -69,22 +69,22 @@ The figures of both builds are given stage by stage in the following table.
 Cells and area leave out taps. Slack is from ``build/grade1200/trial_compare.txt``,
 hold and clock insertion from the timing reports of the global route stage.
 
-==========================  ============  ============  ============  ============
-Figure                      0.8333 place  0.8333 global 0.9375 place  0.9375 global
-==========================  ============  ============  ============  ============
-cells                       28,514        29,853        27,820        29,436
-cell area (um2)             5,636.5       5,825.8       5,551.7       5,766.2
-utilization                 52%           52%           51%           52%
-SLVT share of cells         8.9%          8.0%          7.0%          7.5%
-WNS at SS (ps)              -17.4         +19.2         -31.1         +26.5
-TNS at SS (ps)              -126.5        0.0           -99.2         0.0
-failing ends                18            0             6             0
-ends under 25 ps            94            6             46            0
-ends under 50 ps            180           116           113           32
-hold WNS, SS and FF (ps)    n/a           -10.7, -9.8   n/a           -10.4, -12.7
-clock insertion at SS (ps)  n/a           237 to 274    n/a           245 to 281
-global route wire (um)      n/a           480,764       n/a           491,751
-==========================  ============  ============  ============  ============
+==========================  =============  =============  =============  =============
+Figure                      0.8333 place   0.8333 global  0.9375 place   0.9375 global
+==========================  =============  =============  =============  =============
+cells                       28,514         29,853         27,820         29,436
+cell area (um2)             5,636.5        5,825.8        5,551.7        5,766.2
+utilization                 52%            52%            51%            52%
+SLVT share of cells         8.9%           8.0%           7.0%           7.5%
+WNS at SS (ps)              -17.4          +19.2          -31.1          +26.5
+TNS at SS (ps)              -126.5         0.0            -99.2          0.0
+failing ends                18             0              6              0
+ends under 25 ps            94             6              46             0
+ends under 50 ps            180            116            113            32
+hold WNS, SS and FF (ps)    n/a            -10.7, -9.8    n/a            -10.4, -12.7
+clock insertion at SS (ps)  n/a            237 to 274     n/a            245 to 281
+global route wire (um)      n/a            480,764        n/a            491,751
+==========================  =============  =============  =============  =============
 
 Synthesis at 0.8333 ns gave 31,008 cells with 11.9% SLVT, against 30,162
 with 5.3% at 0.9375 ns, so at placement each build misses its own period by
