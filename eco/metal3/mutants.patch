@@ -43,7 +43,7 @@ diff -ruN a/rtl/fmu_ctrl.sv b/rtl/fmu_ctrl.sv
                  end
                  ADDR_DIST_MAX: begin
                      dist_max <= reg_wdata[21:0];
-@@ -237,14 +242,15 @@
+@@ -237,14 +242,17 @@
              cfg_sy       <= 3'd6;
              cfg_gate_thr <= 16'd0;
              cfg_ratio    <= 8'd0;
@@ -57,7 +57,9 @@ diff -ruN a/rtl/fmu_ctrl.sv b/rtl/fmu_ctrl.sv
              cfg_ratio    <= ratio_threshold;
 -            cfg_reject_single <= reject_single;
 +            cfg_reject_single <= (mutant == 8) ? 1'b0 : (mutant == 9) ? 1'b1 : (mutant == 10) ? ~reject_single
-+                               : (mutant == 11) ? cfg_reject_single : reject_single;
++                               : (mutant == 11) ? cfg_reject_single
++                               : (mutant == 18 && write_access && reg_addr == ADDR_RATIO) ? ~reject_single
++                               : reject_single;
              cfg_dist_max <= dist_max;
          end
      end

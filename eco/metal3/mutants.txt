@@ -25,6 +25,9 @@
 # of Match, which every path from reset reaches through that Load entry. Its
 # reset value therefore reaches no output.
 12  copy_reset_lost         equivalent
+# A RATIO write in the cycle of the Load entry flips the copy, which only a
+# write that meets the entry in exactly that cycle can show.
+18  copy_write_collision
 
 # ratio test of the tracker
 13  reject_term_stuck1
