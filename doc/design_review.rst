@@ -535,11 +535,48 @@ the following table.
        changed lines, so most changes of the 1.3 RTL were never mutated by
        it.
      - medium
-     - ``make metal3-mutants`` puts 17 mutants on the changed lines, every
-       changed bit inverted or stuck, each write and copy lost and both
-       resets lost, and runs every bench run against each. 16 are caught.
+     - ``make metal3-mutants`` puts 18 mutants on the changed lines, every
+       changed bit inverted or stuck, each write and copy lost, both resets
+       lost and the copy flipped by a write in the cycle of the Load entry,
+       and runs every bench run against each. 17 are caught.
        The lost reset of ``cfg_reject_single`` survives and is equivalent,
        because the copy is loaded at every Load entry, also at the one that
        the enable bit starts after a reset, and is read only for results of
        Match.
      - make metal3-mutants
+   * - 48
+     - The entry sweep of the abort run sent the end record at fixed offsets
+       (15 to 18 and 34 to 37 ``clk`` cycles after its anchor), set for
+       0.9375 ns, and took anchors from a fixed band of ``clk`` phase. With
+       the 1.3 sources at 0.8333 ns the writes cross more ``clk`` cycles
+       after the anchor, so RATIO was old at all four points of its window
+       and DIST_MAX at all four of its, and the run failed. The design met
+       the interface specification there. The sweep was tied to one period
+       and to one latency of the design.
+     - medium
+     - Every figure of the sweep comes from the clocks or from port events
+       of the same run. A first point, with the end record after both
+       writes, times the writes, the step of the end record and the latency
+       to ``kp_ready``. The writes then start late enough, and the sweep
+       takes every offset from two points before the last that the
+       interface rules give as old to two after the first that they give as
+       new. Every anchor keeps the ``clk`` edge counts of a reference over
+       the writes. Each register must change once, with at least two
+       certain points on each side. Mutant 18 of ``make metal3-mutants``
+       flips the engine copy only when a RATIO write meets the Load entry in
+       the same cycle, and only this sweep catches it.
+     - bench test=abort of 1.3 at 0.9375, 0.8333 and 1.25 ns (make
+       signoff-all, and CI at 0.8333 ns); make metal3-mutants
+   * - 49
+     - The testbench let a write pending when ``rst_n`` asserts complete
+       with OKAY up to three ``hclk`` periods after the assertion, and asked
+       for ERROR only five ``hclk`` cycles after it. The interface
+       specification said only that such an access completes with ERROR,
+       so the bench relied on a latency of the design that no document
+       stated.
+     - low
+     - The interface specification states the bound in Sections 7 and 9.1.
+       It is counted in ``hclk`` periods, because the core reset reaches the
+       fabric side through an ``hclk`` synchronizer, so it holds at any
+       core clock period.
+     - bench test=reset_sweep and core_reset at 0.9375, 0.8333 and 1.25 ns
