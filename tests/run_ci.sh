@@ -65,6 +65,12 @@ step metal3_function signoff run signoff/mantella_fmu_metal3.toml --only lock,de
 step metal3_periods  python3 tests/bench_periods.py --config signoff/mantella_fmu_metal3.toml --period 0.8333 \
                          --out build/periods-ci --threads "$THREADS"
 
+# ---------------------------------------------------------------- 1.2 GHz grade
+# The grade's configuration on the 1.3 sources, for the lock and the design.
+step grade1200_sources make grade1200-sources
+step grade1200_config  signoff run signoff/mantella_fmu_1200.toml --only lock,design \
+                           --out build/signoff/ci-grade1200 -j "$THREADS"
+
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture
 step equivalence  make THREADS="$THREADS" equivalence
