@@ -52,12 +52,18 @@ def run_one(config, period, out, threads):
     # every item of the three checks must pass
     verdict = "no report"
     failed = []
+    notes = []
     report = ROOT / report_dir / "report.json"
     if report.exists():
         data = json.loads(report.read_text())
         verdict = data.get("verdict", "no verdict")
         for group in ("lock", "design", "bench"):
             check = data["checks"].get(group)
+            # Where no locked limits are at hand, as in CI, the sign-off
+            # command compares nothing and says why, which is kept as a note.
+            if group == "lock" and check is not None and check.get("status") == "n/a" and not check.get("items"):
+                notes.append(f"lock n/a: {'; '.join(check.get('notes', []))}")
+                continue
             if check is None or check.get("status") != "pass":
                 failed.append(group)
             for item in (check or {}).get("items", []):
@@ -65,7 +71,7 @@ def run_one(config, period, out, threads):
                     failed.append(f"{group}/{item.get('name')}")
     good = "PARTIAL" in verdict and not failed
     line = (f"{'pass' if good else 'FAIL'}  {name:28s} {verdict:16s} {time.time() - start:6.0f} s"
-            + (f"  failed: {', '.join(failed)}" if failed else ""))
+            + (f"  failed: {', '.join(failed)}" if failed else "") + "".join(f"  ({note})" for note in notes))
     print(line, flush=True)
     return good, line
 
