@@ -31,6 +31,7 @@ r11    release 1.1, ECO on 1.0      sign-off         +31.5     0.0       +3.56  
 r12    release 1.2, base on 1.1     sign-off         +31.1     0.0       +3.52   n/a       0      6009
 r13    release 1.3, metal on 1.2    sign-off         +31.9     0.0       +3.31   n/a       0      6009
 r14    1.3 trial at 0.8333 ns       global route     +19.2     0.0       -10.7   0         n/a    5826
+r15    testbench at three periods   sign-off         +31.9     0.0       +3.31   n/a       0      6009
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
@@ -38,10 +39,11 @@ The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
 :doc:`r05_first_signoff`, :doc:`r06_hold_margin`, which was reverted,
 :doc:`r07_frozen_outline`, :doc:`r08_hold_cells`, :doc:`r09_sram_clock`,
 :doc:`r10_release`, :doc:`r11_distance_ceiling`,
-:doc:`r12_base_layers`, :doc:`r13_metal_fix` and :doc:`r14_grade_trial`. The rows r05 and r07 to r13 give the sign-off
+:doc:`r12_base_layers`, :doc:`r13_metal_fix`, :doc:`r14_grade_trial` and :doc:`r15_clock_periods`. The rows r05 and r07 to r13 give the sign-off
 command's own figures for the functional mode and its DRC marker count.
 Row r14 is a trial at the 1.2 GHz grade's period on global routes, with
-hold not yet repaired.
+hold not yet repaired. Row r15 gives the 1.3 build of its clean run of all
+four releases.
 Rows r11 and r12 are the ECO databases of releases 1.1 and 1.2, whose
 changed nets were routed incrementally, with no global-route overflow report
 of the whole design. The area of r12 leaves out its decap cells, as the
