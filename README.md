@@ -41,11 +41,22 @@ and FF, and all 23 exit criteria of each build are met. The run with the
 release bars on the 1.3 build also ends in SIGNOFF PASS. The design is
 signed off at release 1.3 (record r13).
 
+The 1.3 testbench changed after the release. The entry sweep of its abort
+run sent the landmark end record at offsets set for 0.9375 ns, so the run
+failed at 0.8333 and 1.25 ns without a fault of the design. Its figures now
+come from the clocks and from port events of the same run (record r15,
+design review row 48), as the testbench that is to judge the 1.2 GHz grade
+must. The RTL, layout and views of 1.3 are unchanged. One `make
+signoff-all` on a clean checkout of commit `4658e6e` again gives
+**SIGNOFF PASS** for 1.0, 1.1, 1.2 and 1.3, with all 23 exit criteria of
+each build met, and the testbenches of 1.0, 1.1 and 1.3 pass at 0.9375,
+0.8333 and 1.25 ns (run r15).
+
 Open or weaker than planned in release 1.3, none of which fails a check:
 
 - The three surviving mutants of release 1.0, listed in `signoff/pending`.
-  Of the 17 mutants on the changed lines of 1.3 (`make metal3-mutants`),
-  16 are caught and one, a lost reset of the engine copy, is argued
+  Of the 18 mutants on the changed lines of 1.3 (`make metal3-mutants`),
+  17 are caught and one, a lost reset of the engine copy, is argued
   equivalent.
 - The spare plan serves one fix in an area: with one spare of a type taken
   out, 16 of the 31 clusters leave cells beyond 35 um of the next spare of
@@ -57,6 +68,19 @@ Open or weaker than planned in release 1.3, none of which fails a check:
 - The read data of bit 8 goes to cluster 6_4 and back, which makes it the
   worst shift-mode path (+252.2 ps against +275.7 ps in 1.2).
 - The decap, `hclk` spread and drop analysis notes of release 1.2 stand.
+
+## 1.2 GHz grade
+
+A second speed grade is planned with the function, ports, pins and outline
+of release 1.3 and the core clock at 1.2 GHz (0.8333 ns). Its locked limits
+are `signoff/mantella_fmu_1200.limits.toml`, its sign-off configuration is
+`signoff/mantella_fmu_1200.toml`, and its constraints are in
+`constraints/grade1200`. Nothing of the grade is built or signed off yet. A
+trial of the 1.3 RTL at 0.8333 ns (`make grade1200-trial`, record r14)
+kept +19.2 ps at SS on global routes, against +26.5 ps for the same stages
+at 0.9375 ns, with 116 ends within 50 ps against 32 and hold not yet
+repaired. Its early sign-off run passed, and its power and static drop are
+estimated at 58 mW and 2.71%.
 
 ## Release 1.2
 
@@ -122,6 +146,9 @@ criteria of the 1.1 build are met, as are those of 1.0. The run with the
 release bars on the 1.1 build also ends in SIGNOFF PASS. The design is
 signed off at release 1.1 (record r11, commit `06a6057` for the layout
 inputs).
+
+The 1.1 testbench did not change after the release. As released it passes
+at 0.9375, 0.8333 and 1.25 ns (run r15), as does that of 1.0.
 
 ![ECO cells of release 1.1 in red](runs/images/r11_eco.png)
 
@@ -233,13 +260,17 @@ project's own checks and models, the whole sign-off run of
 the hold, chain and exit-criteria reports. `make signoff-all` does the same
 and also runs the checks, sign-off and exit criteria of releases 1.0, 1.1
 and 1.2 with their own configurations, as a release does; it took 76
-minutes on a clean checkout (r13). Both run outside CI, as does
-`make metal3-mutants` (the 17 mutants of the 1.3 changed lines, about 22
-minutes). `make metal3-release-views` copies the released views of 1.3 into
+minutes on a clean checkout (r13). It also runs the testbenches of 1.0,
+1.1 and 1.3 at 0.9375, 0.8333 and 1.25 ns (`tests/bench_periods.py`). Both
+run outside CI, as does `make metal3-mutants` (the 18 mutants of the 1.3
+changed lines, about 24 minutes). `make metal3-release-views` copies the released views of 1.3 into
 `views/1.3`, and `make release-views` those of 1.2 into `views/1.2`.
 `make ci` also runs the function checks of releases 1.1 and 1.3 (the
 patched model tests, bench, mutants and coverage), the lock and design
-checks of the 1.2 configuration and the tests of the spare coverage script.
+checks of the 1.2 configuration and the tests of the spare coverage script,
+the 1.3 testbench at 0.8333 ns, and the lock and design checks of the
+1.2 GHz grade's configuration. `make grade1200-trial` and `make
+grade1200-estimate` repeat the trial of record r14.
 
 | Folder | Contents |
 |---|---|
@@ -249,8 +280,8 @@ checks of the 1.2 configuration and the tests of the spare coverage script.
 | `tb/` | testbench and simulation models of the macros and the clock gate |
 | `model/` | bit-exact reference model |
 | `tests/` | model tests, case generator and generated case files |
-| `constraints/` | SDC of the functional and scan shift modes |
-| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2; `flow/metal3/` the metal-only change of release 1.3 |
+| `constraints/` | SDC of the functional and scan shift modes; `constraints/grade1200/` those of the 1.2 GHz grade |
+| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2; `flow/metal3/` the metal-only change of release 1.3; `flow/grade1200/` the trial of the 1.2 GHz grade |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configurations of each release, locked limits and open items |
 | `views/` | released LEF and Liberty models of releases 1.2 and 1.3 |
