@@ -158,7 +158,7 @@ no design input changed, and the 1.3 layout is that of record r13:
 
 .. image:: images/r13_metal.png
 
- Those of 1.3 are given in the following table.
+Those of 1.3 are given in the following table.
 
 ===============================  ==============  ==============
 Figure                           1.3 (r13)       1.3 (r15)
