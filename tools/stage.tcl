@@ -14,6 +14,7 @@
 switch -- [file rootname [file tail $::env(STAGE_SCRIPT)]] {
     floorplan { check_run {power_grid} }
     place     { check_run {placement power_grid clocked timed} }
+    spares    { check_run {placement power_grid clocked timed} }
     cts       { check_run -allow STA-1556 {placement power_grid clocked timed} }
     route     { check_run -allow {STA-1556 ANT-9700 DRT-9890} {placement power_grid clocked timed routed} }
     finish    { check_run {placement power_grid} }
