@@ -140,11 +140,16 @@ CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.
 CTS_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) \
             $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_REACH) $(SRAM_CLOCK_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_OPTIONS) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
-$(CTS_STAMP): $(PLACE_DB) FORCE
-	$(call stamp,$@,$(PLACE_DEF) $(CTS_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(CTS_VARS))
+# A build with a stage between placement and the tree names its database
+# in CTS_INPUT_DB and CTS_INPUT_DEF.
+CTS_INPUT_DB  ?= $(PLACE_DB)
+CTS_INPUT_DEF ?= $(PLACE_DEF)
+
+$(CTS_STAMP): $(CTS_INPUT_DB) FORCE
+	$(call stamp,$@,$(CTS_INPUT_DEF) $(CTS_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(CTS_VARS))
 
 $(CTS_DB): $(CTS_STAMP) $(FAST_MACRO_LIBS)
-	$(call run,$(CTS_DIR)/cts.log,env STAGE_DIR=$(CTS_DIR) INPUT_DB=$(PLACE_DB) CORNERS="$(CTS_CORNERS)" \
+	$(call run,$(CTS_DIR)/cts.log,env STAGE_DIR=$(CTS_DIR) INPUT_DB=$(CTS_INPUT_DB) CORNERS="$(CTS_CORNERS)" \
 	    $(call layout,flow/cts.tcl))
 	$(call timing,$@,$(CTS_DIR),placement)
 	$(PYTHON) flow/cell_report.py --def $(CTS_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
