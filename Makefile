@@ -214,17 +214,18 @@ ECO_DEF   = $(ECO_DIR)/7_eco.def
 ECO_GDS   = $(ECO_DIR)/7_eco.gds
 ECO_NETLIST = $(ECO_DIR)/7_eco.v
 ECO_STAMP = $(ECO_DIR)/inputs.sha256
-ECO_FILES = tools/stage.tcl flow/eco.tcl flow/views.tcl flow/timing.tcl flow/gds_merge.py constraints/shift.sdc
+ECO_SCRIPT ?= flow/eco.tcl
+ECO_FILES = tools/stage.tcl $(ECO_SCRIPT) flow/views.tcl flow/timing.tcl flow/gds_merge.py constraints/shift.sdc
 ECO_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(HOLD_BUFFERS) $(ECO_HOLD_MARGIN) $(ECO_HOLD_OPTIONS) $(FILL_CELLS) $(CELL_GDS) $(GDS_LAYERS) \
             $(GDS_MACRO_CELLS) $(DONT_USE) \
-            $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
+            $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ECO_SETUP_MARGIN)
 
 $(ECO_STAMP): $(FINISH_DB) FORCE
 	$(call stamp,$@,$(FINISH_DEF) $(ECO_FILES) $(SYNTH_SDC) $(LAYOUT_SDC),$(ECO_VARS))
 
 $(ECO_DB): $(ECO_STAMP) $(FAST_MACRO_LIBS)
 	$(call run,$(ECO_DIR)/eco.log,env STAGE_DIR=$(ECO_DIR) INPUT_DB=$(FINISH_DB) CORNERS="$(CTS_CORNERS)" \
-	    $(call layout,flow/eco.tcl))
+	    $(call layout,$(ECO_SCRIPT)))
 	$(call timing,$@,$(ECO_DIR),extracted)
 
 $(ECO_GDS): $(ECO_DB)
@@ -293,6 +294,7 @@ $(PLACE_DIR)/3_place.png: $(PLACE_DB)
 # layout. The timing views are built by flow/models.mk.
 HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN).lef
+HANDOFF_LIMITS ?= signoff/$(DESIGN).limits.toml
 
 $(HANDOFF_LEF): $(FINAL_GDS) flow/abstract.tcl
 	$(call run,$(HANDOFF_DIR)/abstract.log,env INPUT_DB=$(ECO_DB) LEF=$@ $(call layout,flow/abstract.tcl))
@@ -302,7 +304,7 @@ handoff: $(HANDOFF_LEF) liberty flow/handoff_tables.py
 	cp $(ECO_DIR)/timing/func_slow.spef $(HANDOFF_DIR)/$(DESIGN).spef
 	cp $(ECO_DIR)/timing/func_slow.sdc $(HANDOFF_DIR)/$(DESIGN)_func.sdc
 	cp $(ECO_DIR)/timing/shift_slow.sdc $(HANDOFF_DIR)/$(DESIGN)_shift.sdc
-	$(PYTHON) flow/handoff_tables.py --def $(FINAL_DEF) --limits signoff/$(DESIGN).limits.toml \
+	$(PYTHON) flow/handoff_tables.py --def $(FINAL_DEF) --limits $(HANDOFF_LIMITS) \
 	    --pin-order $(HANDOFF_DIR)/$(DESIGN)_pins.csv --sram-power $(HANDOFF_DIR)/$(DESIGN)_sram_power.csv
 	@ls -l $(HANDOFF_DIR)
 
@@ -348,3 +350,4 @@ include flow/eco1/eco1.mk
 include flow/base2/base2.mk
 include flow/metal3/metal3.mk
 include flow/grade1200/grade1200.mk
+-include flow/grade1200/spares.mk
