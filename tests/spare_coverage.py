@@ -16,6 +16,7 @@ MACRO     = re.compile(r"^MACRO\s+(\S+)(.*?)^END\s+\1", re.M | re.S)
 SIZE      = re.compile(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)")
 CLASS     = re.compile(r"^\s*CLASS\s+([^;]+);", re.M)
 UNITS     = re.compile(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)")
+NET_PIN   = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 LOGIC_CLASSES = ("CORE",)
 
@@ -43,6 +44,10 @@ def main():
     parser.add_argument("--used", help="spares that a fix has wired, one a line, counted as logic")
     parser.add_argument("--take-out", action="store_true",
                         help="also report, for each cluster, the coverage with one of its spares taken out")
+    parser.add_argument("--require-take-out", action="store_true",
+                        help="fail when a spare taken out leaves a cell beyond the reach of every other spare of its type")
+    parser.add_argument("--tie-loads", type=int, metavar="INPUTS",
+                        help="also fail when a spare tie cell drives more inputs than this, or none is found")
     parser.add_argument("--distance", type=float, required=True, help="largest distance in um, Manhattan")
     parser.add_argument("--type-distance", nargs="*", default=[], metavar="MASTER=UM",
                         help="a largest distance of its own for a spare type")
@@ -118,20 +123,28 @@ def main():
         print(f"{master:<26} {len(found):>5} {limit:>9.1f} {nearest[worst]:>9.1f} {nearest.mean():>8.1f} {over:>6}  {names[worst]}")
 
     print("spare coverage:", "FAIL" if failed else "pass")
-    if arguments.take_out:
-        take_out(points, spares, spare_names, limits)
+    if arguments.take_out or arguments.require_take_out:
+        short = take_out(points, spares, spare_names, limits, arguments.require_take_out)
+        if arguments.require_take_out:
+            print("coverage with one spare taken out:", "FAIL" if short else "pass")
+            failed |= short > 0
+    if arguments.tie_loads is not None:
+        failed |= not tie_fanout(text, masters, arguments.prefix, arguments.tie_loads)
     return 1 if failed else 0
 
 
-def take_out(points, spares, spare_names, limits):
+def take_out(points, spares, spare_names, limits, strict):
     # Each cluster's spare of a type is taken out in turn, as a fix would
-    # use it. The report judges nothing.
+    # use it. Only under --require-take-out does the result count, and a
+    # type with a single spare then leaves every cell out of reach.
     worst_of = {}
     for master, places in spares.items():
         distances = [numpy.abs(points - numpy.array(place)).sum(axis=1) for place in places]
         for index, name in enumerate(spare_names[master]):
             others = [distance for other, distance in enumerate(distances) if other != index]
             if not others:
+                if strict:
+                    worst_of[name.rsplit("_", 2)[0]] = (float("inf"), len(points), master)
                 continue
             nearest = numpy.min(numpy.array(others), axis=0)
             over = int((nearest > limits[master]).sum())
@@ -146,6 +159,38 @@ def take_out(points, spares, spare_names, limits):
     for cluster in sorted(worst_of):
         distance, over, master = worst_of[cluster]
         print(f"{cluster:<16} {master:<26} {distance:>9.1f} {over:>6}")
+    return len(worst_of)
+
+
+def tie_fanout(text, masters, prefix, limit):
+    # Inputs on the net of each spare tie cell, from the DEF's nets.
+    ties = {}
+    for name, master, *_ in COMPONENT.findall(text):
+        plain = name.replace("\\", "")
+        if plain.startswith(prefix) and masters.get(master, {}).get("class", "").startswith("CORE TIE"):
+            ties[plain] = 0
+    start = text.find("\nNETS ")
+    end = text.find("\nEND NETS", start)
+    if start < 0 or end < 0:
+        print("spare ties: no NETS section")
+        return False
+    for statement in text[start:end].split(";")[1:]:
+        pins = [(component.replace("\\", ""), pin) for component, pin in
+                NET_PIN.findall(statement.split("\n+")[0].split(" + ")[0])]
+        drivers = [component for component, _ in pins if component in ties]
+        for component in drivers:
+            ties[component] = len(pins) - len(drivers)
+    over = sorted(name for name, loads in ties.items() if loads > limit)
+    print()
+    if not ties:
+        print("spare ties: none found, FAIL")
+        return False
+    print(f"spare ties: {len(ties)}, at most {max(ties.values())} inputs each, {len(over)} over {limit}, "
+          f"{sum(1 for loads in ties.values() if loads == 0)} without a load")
+    for name in over:
+        print(f"  {name:<32} {ties[name]:>4} inputs")
+    print("tie fan-out:", "FAIL" if over else "pass")
+    return not over
 
 
 if __name__ == "__main__":
