@@ -80,18 +80,19 @@ ifeq ($(BUILD),build/flow)
 GRADE1200_FLOW         = $(GRADE1200_DIR)/flow
 GRADE1200_SETUP_MARGIN = 30
 GRADE1200_ECO_MARGIN   = 20
+GRADE1200_HOLD_MARGIN  = 8
 
 GRADE1200_MAKE = $(MAKE) BUILD=$(GRADE1200_FLOW) GRADE1200_SPARES=1 RTL_FILES="$(METAL3_RTL)" \
                  SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc \
                  SDC_DIR=$(GRADE1200_SDC_DIR) VIEWS_SDC=$(GRADE1200_SDC_DIR)/views.sdc \
-                 HANDOFF_LIMITS=signoff/$(DESIGN)_1200.limits.toml SETUP_MARGIN=$(GRADE1200_SETUP_MARGIN) \
+                 HANDOFF_LIMITS=signoff/$(DESIGN)_1200.limits.toml SETUP_MARGIN=$(GRADE1200_SETUP_MARGIN) HOLD_MARGIN=$(GRADE1200_HOLD_MARGIN) \
                  ECO_SCRIPT=flow/grade1200/eco.tcl ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN)
 
 GRADE1200_FINAL     = $(GRADE1200_FLOW)/final/$(DESIGN)
 GRADE1200_VIEW_TARGETS = synth place cts route eco equivalence picture check handoff liberty model-check chain-check \
                          hold-budget chain-hops hold-offset
 
-.PHONY: grade1200 grade1200-views grade1200-release-views grade1200-final-equivalence grade1200-lef-compare grade1200-layout-picture \
+.PHONY: grade1200 grade1200-spare-checks grade1200-classes grade1200-views grade1200-release-views grade1200-final-equivalence grade1200-lef-compare grade1200-layout-picture \
         $(addprefix grade1200-,$(GRADE1200_VIEW_TARGETS))
 
 grade1200: $(GRADE1200_DESIGN)
@@ -99,6 +100,12 @@ grade1200: $(GRADE1200_DESIGN)
 
 $(addprefix grade1200-,$(GRADE1200_VIEW_TARGETS)): grade1200-%: $(GRADE1200_DESIGN)
 	$(GRADE1200_MAKE) $*
+
+# Spare reach with each spare taken out and the tie loads, on the spare
+# stage's own placement, and the same check seen to fail on a copy without
+# one cluster.
+grade1200-spare-checks: grade1200
+	$(GRADE1200_MAKE) grade1200-spare-coverage grade1200-spare-coverage-bad
 
 grade1200-layout-picture: grade1200
 	$(call run,$(GRADE1200_FLOW)/eco/picture.log,$(PYTHON_EXE) flow/base2/picture.py --def $(GRADE1200_FINAL).def \
@@ -144,6 +151,22 @@ $(GRADE1200_EQUIVALENCE)/verdict.txt: grade1200 $(EQUIVALENCE_FILES)
 	$(call equivalence_verdict,$(GRADE1200_EQUIVALENCE)/equivalence.log) | tee $@
 
 grade1200-final-equivalence: $(GRADE1200_EQUIVALENCE)/verdict.txt
+
+# ---------------------------------------------------------------- worst paths by class
+# The routed stages at SS on their own extracted wires, class by class as in
+# the trial.
+define grade1200_classes
+	$(call run,$(GRADE1200_FLOW)/reports/$(1)/paths_slow.log,env INPUT_DB=$(GRADE1200_FLOW)/$(1)/$(2).odb \
+	    REPORT_DIR=$(GRADE1200_FLOW)/reports/$(1) MODE=func MODE_SDC=$(GRADE1200_SDC_DIR)/func.sdc CORNER=slow \
+	    PARASITICS=extracted SPEF=$(GRADE1200_FLOW)/$(1)/timing/func_slow.spef CLOCKS=propagated \
+	    $(call layout,flow/grade1200/timing.tcl))
+	$(PYTHON) flow/grade1200/paths.py classes --build $(GRADE1200_FLOW) --stage $(1) \
+	    | tee $(GRADE1200_FLOW)/reports/$(1)/classes.txt
+endef
+
+grade1200-classes: grade1200
+	$(call grade1200_classes,route,5_route)
+	$(call grade1200_classes,eco,7_eco)
 
 endif
 

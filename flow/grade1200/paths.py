@@ -413,6 +413,9 @@ def main():
     summary.add_argument("--build", required=True)
     compare = commands.add_parser("compare", help="figures of several trials, stage by stage")
     compare.add_argument("--trial", action="append", required=True)
+    classes = commands.add_parser("classes", help="ends under 50 ps and worst paths by class of one stage")
+    classes.add_argument("--build", required=True)
+    classes.add_argument("--stage", required=True)
     estimate = commands.add_parser("estimate", help="workload power and static drop of the grade, scaled")
     estimate.add_argument("--trial", action="append", required=True, help="the grade's trial, then the released period's")
     estimate.add_argument("--signoff", required=True, help="report.json of the released sign-off run")
@@ -425,6 +428,17 @@ def main():
         if len(arguments.trial) != 2:
             sys.exit("give the grade's trial and then the released period's")
         print_estimate(arguments)
+    elif arguments.command == "classes":
+        reports = os.path.join(arguments.build, "reports", arguments.stage)
+        groups = read_ends(os.path.join(reports, "func_slow_ends.rpt"))
+        ends = {}
+        for group, rows in groups.items():
+            for end, slack in rows:
+                ends[end] = min(slack, ends.get(end, slack))
+        wns = read_figure(os.path.join(reports, "func_slow_wns.rpt"), "worst slack max")
+        print(f"{arguments.build} {arguments.stage}: WNS {wns:.1f} ps, failing ends {sum(s < 0 for s in ends.values())}, "
+              "under 10/25/50 ps " + "/".join(str(sum(s < limit for s in ends.values())) for limit in (10, 25, NEAR)))
+        print_paths(arguments.build, arguments.stage)
     elif arguments.command == "summary":
         for stage in STAGES:
             print_stage(arguments.build, stage, stage_figures(arguments.build, stage))

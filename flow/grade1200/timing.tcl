@@ -19,6 +19,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 switch -- $::env(PARASITICS) {
     placement { estimate_parasitics -placement }
     global    { estimate_parasitics -global_routing }
+    extracted { read_spef $::env(SPEF) }
 }
 if {$::env(CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
