@@ -580,3 +580,218 @@ the following table.
        fabric side through an ``hclk`` synchronizer, so it holds at any
        core clock period.
      - bench test=reset_sweep and core_reset at 0.9375, 0.8333 and 1.25 ns
+
+5 Review of the 1.2 GHz grade plan
+==================================
+
+Release 2.0 is the 1.2 GHz grade of release 1.3. It runs the core clock at
+0.8333 ns and keeps the function, ports, pins and outline of 1.3. Its plan
+was reviewed before any change to the design, against the requirements, the
+specification and the trial of the 1.3 RTL at 0.8333 ns (run r14), by
+working cases through the trial's proposed fixes, the spare plan for a new
+base, the budgets at 833.3 ps and the hazards of a moved stage boundary.
+Three faults were found, all in the trial's proposed fixes and the spare
+plan (rows 50 to 52).
+
+The grade keeps the 1.3 RTL unchanged. A route of that RTL at 0.8333 ns by
+the flow's own route stage, through detailed routing and extraction and
+before any spares were placed (run r16), kept every class of path inside the
+core at 40 ps or more of setup slack at SS. The only ends within 40 ps were
+31 keypoint input ends, ``kp_data`` to ``u_loader.front_beat``, with the
+worst at +8.7 ps. Their margin goes to the hold cells that the keypoint
+inputs need at FF, because the gated loader flip-flops are clocked about
+20 ps after the mean clock arrival at FF and the hold cells are about 2.5
+times slower at SS than at FF. No report therefore calls for a moved stage
+boundary, a load enable in the loader or carry-save products in the gate.
+The loader keeps its two clock gates with ``kp_valid`` in their enables, and
+the gate keeps its stages, as released.
+
+The spare plan is derived again for the grade (row 52). Rows 53 to 60 give
+the outcome of the other cases worked, for a design with no RTL change. A
+bench run named in this section is a run of the 1.3 testbench, unchanged,
+at 0.8333 ns. Every such run passed on the 1.3 RTL in run r15, and the
+grade's sign-off runs them on its netlists. The grade's own figures are
+recorded in run r17. The findings continue the numbering of Section 4 and
+are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 50
+     - The trial proposed a load enable on ``front_beat`` in place of the
+       loader's front clock gate, for about +60 ps (run r14). The gate's
+       enable, ``(back_valid && consume) || (take && (!front_valid ||
+       consume))`` with ``take = kp_valid && kp_ready``, would become the
+       select of every ``front_beat`` flip-flop, so ``kp_valid``, which
+       reaches one gate pin in 101 ps of the 290 ps it has inside the macro,
+       would drive 257 multiplexers. The +60 ps counts only the gate's early
+       clock. Moving the ``kp_data`` hold buffer to the back beat's branch
+       leaves ``kp_data`` to ``back_beat`` near +45 ps, so the data bits
+       gain nothing either.
+     - high
+     - Not adopted. The grade keeps the 1.3 loader, with both clock gates
+       and ``kp_valid`` in their enables, because no path of run r16 calls
+       for a change there.
+     - bench test=frames and test=backpressure of the unchanged 1.3
+       testbench at 0.8333 ns. The detector draws a gap before a beat with
+       a chance of 20% in every fourth frame of the frames run, and of 50%,
+       80% and 30% in the three frames of the backpressure run, and holds
+       each beat until it is taken. ``kp_valid`` therefore falls and rises
+       at random, often for single cycles, but no run toggles it in every
+       cycle. The four-state check (``make xcheck``) holds ``kp_valid`` low
+       and ``kp_data`` at zero at 0.9375 ns and never sets the enable, and
+       the bench drives random, never unknown, ``kp_data`` while
+       ``kp_valid`` is low. A run that toggles ``kp_valid`` in every cycle
+       and a four-state run with ``kp_data`` unknown while ``kp_valid`` is
+       low are open. The grade's timing of ``kp_valid`` to both gate
+       enables and of ``kp_data`` to ``front_beat`` and ``back_beat`` at SS
+       and FF (run r17).
+   * - 51
+     - The trial proposed moving part of each square into the difference
+       stage and the add of the low and high products into the term stage,
+       for about +30 ps (run r14). The worst gate class (77 of the 116 ends
+       within 50 ps) ends at ``a_low``, the partial-product stage, and the
+       add is already in the term stage (``a_sum = a_high + (a_low >>>
+       10)``), so the +30 ps does not exist. Product work moved into the
+       squares stage needs ``a``, ``b`` and ``c`` a stage earlier, but
+       ``test_a`` is loaded beside the second stage, so the first word of a
+       landmark in slot 1 that follows one in slot 0 with no dead cycle
+       would be gated with the terms of slot 0. Products kept in carry-save
+       form and floored before they are completed lose the carry out of
+       bit 9 (low parts 0x200 and 0x200), so m reads one LSB low and a
+       keypoint at the threshold plus 1/16 passes.
+     - high
+     - Not adopted. No product work moves, and the gate keeps its five
+       stages with the terms loaded beside the second stage, as released,
+       because every gate class kept 40 ps or more in run r16. Neither
+       hazard can then arise.
+     - bench test=gate_corners of the unchanged 1.3 testbench at
+       0.8333 ns. Its threshold frame has 200 one-keypoint landmarks with
+       random ``a``, ``b``, ``c``, dx and dy, of which 80 put m exactly at
+       the threshold of 200.0 and 80 one LSB (1/16) above it, and its box
+       edge frame puts m at 0x8400 and one LSB either side. It aims at no
+       carry inside the products, and no run is built to send landmarks of
+       slots 0 and 1 back to back with a keypoint near the threshold in the
+       first word of the second. The grade's timing of the partial-product
+       and term stages (run r17).
+   * - 52
+     - The spare plan for the next base (specification, Section 16.5)
+       doubled 16 clusters with one more tie each. A cluster's three ties
+       serve its 31 inputs at most 13 each, and a doubled cluster adds 12
+       gates and a clock gate with 29 inputs, 60 in all, which four ties
+       cannot serve at 13 each. The 16 clusters were found on the routed
+       1.2 database, but the grade has its own synthesis and placement, so
+       its weak clusters differ. The reach of 35 um was derived as 73 ps,
+       under 8% of 937.5 ps, and the same rule gives about 32 um at
+       833.3 ps (65 um for spare flip-flops). The trial holds no spares, so
+       the grade adds the 561 spares of the base plan and the doubling,
+       about 800 cells, not the 240 of run r14.
+     - high
+     - The plan is derived again for 833.3 ps, with a reach of 32.3 um for
+       the gates, the clock gate and the ties and 64.6 um for the spare
+       flip-flops, and placed on the grade's own placement before the clock
+       tree. It is checked with each spare taken out in turn, and clusters
+       are doubled or added wherever the check fails. A doubled cluster has
+       five ties, so no tie drives more than 13 inputs.
+     - ``make grade1200-spare-checks`` on the grade's placement: coverage
+       with each spare taken out in turn, the input count of every tie (at
+       most 13), and the same check seen to fail on a copy without one
+       cluster. The structure and placement checks of the grade's sign-off
+       configuration (run r17).
+   * - 53
+     - A stage boundary moved in the tracker would shift the conflict
+       table's read or write against the forwarding compare on the word
+       address, so a read of a word with a write in flight could miss the
+       newest data. No failure: no boundary moves, and the read, the write
+       and the forwarding keep the cycles of release 1.3.
+     - none
+     - None needed.
+     - bench test=conflict of the unchanged 1.3 testbench at 0.8333 ns
+   * - 54
+     - The ratio test at 833.3 ps with ``REJECT_SINGLE`` and ``DIST_MAX``
+       at their boundaries: 256 d1 equal to r d2 and one above it, r at 0
+       and 255, single candidates with the flag set, and d1 equal to
+       ``DIST_MAX`` and one above it. No failure: the product, the compare
+       and the ceiling keep their stage, and the tracker's paths kept 40 ps
+       or more in run r16.
+     - none
+     - None needed.
+     - bench test=conflict (reject frames) and test=frames (ceiling frames)
+       of the unchanged 1.3 testbench at 0.8333 ns. The tracker's timing
+       at SS (run r17).
+   * - 55
+     - An abort, a core reset or a fabric reset in the cycle that a moved
+       register loads could leave that register in another frame than its
+       neighbours. No failure: no register moves, so every register loads
+       in the cycle of release 1.3, and the outcomes that the interface
+       specification gives stand.
+     - none
+     - None needed.
+     - bench test=abort (with its entry sweep), test=core_reset,
+       test=fabric_reset and test=reset_sweep of the unchanged 1.3
+       testbench at 0.8333 ns
+   * - 56
+     - The chain's bound of three cycles pin to pin in each direction, and
+       its credits, at 833.3 ps. No failure: the chain keeps its three
+       registers in each direction and its ten-entry forward buffer. Its
+       port paths kept +147 ps or more on the trial's global route
+       (run r14), and its hops 40 ps or more in run r16.
+     - none
+     - None needed.
+     - bench test=chain of the unchanged 1.3 testbench at 0.8333 ns, which
+       measures the latency in both directions and the credits at full
+       rate. ``make grade1200-chain-hops`` and ``make grade1200-chain-check``
+       on the grade's routed build (run r17).
+   * - 57
+     - The port budgets count from the mean clock arrival, so a port
+       register clocked away from the mean moves its port path by the
+       difference. In run r16 the gated loader flip-flops behind the
+       keypoint inputs are clocked about 20 ps after the mean at FF, so
+       those inputs need hold cells, which take their setup margin at SS
+       (31 ends within 40 ps, the worst at +8.7 ps).
+     - low
+     - None in the RTL. The keypoint inputs keep positive setup slack with
+       their hold cells, and the loader keeps its clock gates.
+     - ``make grade1200-hold-offset`` and the port figures of the grade's
+       sign-off at SS and FF (run r17)
+   * - 58
+     - Scan through every changed register and clock gate. No failure: no
+       register or clock gate of the RTL changes. The spare flip-flops are
+       new, hang on the clock tree and are spliced into the chains before
+       the tree is built, and the spare clock gates are tied low and on no
+       chain.
+     - none
+     - None needed.
+     - scan shift simulation through every chain of the grade's netlist,
+       and the chain items of the grade's floorplan check (run r17)
+   * - 59
+     - The grade meets setup with more SLVT cells than a build at
+       0.9375 ns (8.0% of the cells against 7.5% on the trials' global
+       routes, run r14). They are faster at FF, so hold needs more repair there, and
+       the hold cells cost setup margin at SS. In run r16 that cost shows
+       only at the keypoint inputs (row 57).
+     - none
+     - None in the RTL. Hold at FF is repaired by the flow's route stage.
+     - hold at FF in both modes in the grade's sign-off (run r17)
+   * - 60
+     - The static drop at 1.2 GHz, with the SRAM power scaled to 2.25 and
+       0.675 mW a macro, is estimated at 2.71% against the limit of 3%
+       (run r14), 0.29 points of margin against 0.64 for release 1.3. The
+       estimate is scaled from the 1.3 sign-off run and rests on the
+       abstract SRAM models.
+     - none
+     - None in the RTL. The grade's decap is placed by the charge rule at
+       its own clock, before the clock tree.
+     - IR drop check of the grade's sign-off (run r17)
+
+The other cases worked showed no fault: the array's squares added in pairs,
+``res_ready`` selecting between result FIFO heads formed ahead, SLVT cells on
+the tracker's ratio path, the crossings at 833.3 ps, clock insertion and
+area. The RTL changes among them are not made, since the grade keeps the
+1.3 RTL.
