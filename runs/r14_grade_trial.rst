@@ -140,7 +140,9 @@ brackets. Each fix keeps the number of registers on every path.
      - The coefficient product takes a whole stage. RTL: part of each square
        moves into the difference stage (+167.0 ps) and the final add of the
        low and high products into the term stage (+60.6 ps), about +30 ps.
-       Vt up to about +50 ps.
+       Vt up to about +50 ps. Correction (design review, row 51): the
+       +30 ps does not exist, because the add is already in the term stage
+       and the worst stage is that of the low products (``a_low``).
    * - Tracker ratio test
      - ``u_ctrl.cfg_ratio[3]`` to ``u_tracker.result_pass``
      - 20 (9)
@@ -171,7 +173,9 @@ brackets. Each fix keeps the number of registers on every path.
      - The gate stands at the top of its branch, so it is clocked 108 ps
        before the mean arrival, and its setup is 40.1 ps. RTL: a load enable
        on the front beat register in place of the gate, captured in the same
-       cycle, about +60 ps.
+       cycle, about +60 ps. Correction (design review, row 50): the +60 ps
+       counts only the gate's early clock, and the load enable would put
+       257 loads on ``kp_valid``.
    * - Crossings
      - ``u_bridge.reg_addr[4]`` to ``u_ctrl.reg_rdata[1]`` (``hclk`` to
        ``clk``), ``u_ctrl.reg_rdata[21]`` to ``u_bridge.hrdata[21]``
@@ -187,6 +191,8 @@ brackets. Each fix keeps the number of registers on every path.
      - The input net carries a 110.8 ps hold buffer that the clock tree
        stage put in for ``back_beat[85]``, which shares the net. Placement:
        the hold delay on the back beat's branch alone, about +100 ps.
+       Correction (design review, row 50): ``kp_data`` to ``back_beat``
+       would then be near +45 ps, so the data bits gain nothing.
    * - Result ready input
      - ``res_ready`` to ``u_final_pass.head[15]``
      - 8 (6)
@@ -365,6 +371,11 @@ array's and the gate's stage boundaries come next, at about 25 to 30 ps each.
 The keypoint input's hold buffer, the loader's clock gate and the result
 FIFO's ready path give the port paths back 60 to 100 ps each.
 
+Correction (design review, rows 50 to 52): the gate's move gains nothing,
+and neither the load enable nor the moved hold buffer gives the keypoint
+inputs their estimate. The spare plan on a new base adds about 800 cells
+(Section 8).
+
 8 Not Run or Checked
 ====================
 
@@ -373,7 +384,9 @@ FIFO's ready path give the port paths back 60 to 100 ps each.
   sign-off's. Hold is unrepaired in both builds (-10.7 ps at SS and -9.8 ps
   at FF at 0.8333 ns).
 * Spare cells and decap, which 1.2 and 1.3 added after routing, are not in
-  the trial. The corrected spare plan adds about 240 cells.
+  the trial. The corrected spare plan adds about 240 cells. Correction
+  (design review, row 52): on a new base the plan adds the 561 spares of
+  the base plan and the doubling, about 800 cells, not 240.
 * Sign-off's power and drop checks can't judge a global route (Section 6).
   Power and drop are estimates scaled from the 1.3 sign-off run.
 * The bench, coverage, mutants, equivalence and the scan shift simulation
