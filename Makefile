@@ -296,8 +296,10 @@ HANDOFF_DIR = $(BUILD)/handoff
 HANDOFF_LEF = $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_LIMITS ?= signoff/$(DESIGN).limits.toml
 
-$(HANDOFF_LEF): $(FINAL_GDS) flow/abstract.tcl
-	$(call run,$(HANDOFF_DIR)/abstract.log,env INPUT_DB=$(ECO_DB) LEF=$@ $(call layout,flow/abstract.tcl))
+ABSTRACT_SCRIPT ?= flow/abstract.tcl
+
+$(HANDOFF_LEF): $(FINAL_GDS) $(ABSTRACT_SCRIPT)
+	$(call run,$(HANDOFF_DIR)/abstract.log,env INPUT_DB=$(ECO_DB) DEF=$(FINAL_DEF) LEF=$@ $(call layout,$(ABSTRACT_SCRIPT)))
 
 handoff: $(HANDOFF_LEF) liberty flow/handoff_tables.py
 	cp $(FINAL_GDS) $(FINAL_NETLIST) $(LIBERTY_FILES) $(SHIFT_LIBERTY_FILES) $(HANDOFF_DIR)/

@@ -86,7 +86,8 @@ GRADE1200_MAKE = $(MAKE) BUILD=$(GRADE1200_FLOW) GRADE1200_SPARES=1 RTL_FILES="$
                  SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc \
                  SDC_DIR=$(GRADE1200_SDC_DIR) VIEWS_SDC=$(GRADE1200_SDC_DIR)/views.sdc \
                  HANDOFF_LIMITS=signoff/$(DESIGN)_1200.limits.toml SETUP_MARGIN=$(GRADE1200_SETUP_MARGIN) HOLD_MARGIN=$(GRADE1200_HOLD_MARGIN) \
-                 ECO_SCRIPT=flow/grade1200/eco.tcl ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN)
+                 ECO_SCRIPT=flow/grade1200/eco.tcl ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN) \
+                 ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl
 
 GRADE1200_FINAL     = $(GRADE1200_FLOW)/final/$(DESIGN)
 GRADE1200_VIEW_TARGETS = synth place cts route eco equivalence picture check handoff liberty model-check chain-check \
