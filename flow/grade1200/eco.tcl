@@ -43,7 +43,14 @@ foreach net [$block getNets] {
 # Global routes foretell the keypoint inputs' hold cells about 20 ps faster
 # than extraction finds them, so setup is repaired once more on the
 # extracted wires before hold.
-remove_fillers
+# The kit's decap cells are spacers like its filler, so only the filler is
+# taken out, by name, and the decap placed before the tree stays.
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $::env(FILL_CELLS) $master] >= 0} {
+        odb::dbInst_destroy $inst
+    }
+}
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 unset_dont_use $hold_buffers
