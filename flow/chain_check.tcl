@@ -18,7 +18,7 @@ link_design $::env(CHAIN_TOP_MODULE)
 # ideal clock the timer takes each model's own insertion (its clock tree
 # arcs) out of the paths, early at one end and late at the other, which
 # credits hold with the spread of the insertion.
-create_clock -name clk -period 937.5 [get_ports clk]
+create_clock -name clk -period $::env(CHAIN_PERIOD) [get_ports clk]
 set_input_transition 20 [get_ports clk]
 set_propagated_clock [get_clocks clk]
 

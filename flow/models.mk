@@ -101,12 +101,15 @@ model-check-shift: $(SHIFT_VERDICTS)
 	@cat $^
 
 # ---------------------------------------------------------------- chain check
+# The chain is timed at the core clock of the release, in ps.
+CHAIN_PERIOD ?= 937.5
+
 $(CHAIN_CHECK_DIR)/%_top.v: $(LIBERTY_DIR)/$(DESIGN)_%.lib flow/model_tops.py
 	@mkdir -p $(dir $@)
 	$(PYTHON) flow/model_tops.py --liberty $< --cell $(DESIGN) --top chain --module chain_top --out $@
 
 $(CHAIN_CHECK_DIR)/%_verdict.txt: $(LIBERTY_DIR)/$(DESIGN)_%.lib $(CHAIN_CHECK_DIR)/%_top.v flow/chain_check.tcl
-	env MODEL=$< CHAIN_TOP=$(word 2,$^) CHAIN_TOP_MODULE=chain_top CORNER=$* CHECKS="$(chain_checks_$*)" \
+	env MODEL=$< CHAIN_TOP=$(word 2,$^) CHAIN_TOP_MODULE=chain_top CORNER=$* CHECKS="$(chain_checks_$*)" CHAIN_PERIOD=$(CHAIN_PERIOD) \
 	    REPORT=$(CHAIN_CHECK_DIR)/$*_paths.rpt $(TIMER) flow/chain_check.tcl | tee $@
 
 chain-check: $(foreach corner,ss ff,$(CHAIN_CHECK_DIR)/$(corner)_verdict.txt)
