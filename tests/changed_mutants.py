@@ -74,6 +74,7 @@ def main():
     parser.add_argument("--patch", type=pathlib.Path, default=ROOT / "eco/metal3/mutants.patch")
     parser.add_argument("--src", type=pathlib.Path, default=ROOT / "build/metal3/src")
     parser.add_argument("--out", type=pathlib.Path, default=ROOT / "build/metal3/mutants")
+    parser.add_argument("--models", type=pathlib.Path, help="bench models of the macros, default SRC/tb/models")
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--timeout", type=float, default=120.0)
     args = parser.parse_args()
@@ -96,7 +97,10 @@ def main():
     for path in design["files"]:
         source = (ROOT / path).resolve()
         sources.append(out / "rtl" / source.name if source.parent == src / "rtl" else source)
-    sources += sorted((src / "tb" / "models").glob("*.sv"))
+    models = args.models.resolve() if args.models else src / "tb" / "models"
+    sources += sorted(models.glob("*.sv"))
+    if not any(models.glob("*.sv")):
+        sys.exit(f"no bench models in {models}")
     if sum(source.parent == out / "rtl" for source in sources) != len(list((src / "rtl").glob("*.sv"))):
         sys.exit("the design's RTL files are not those of the patched copy")
 

@@ -15,7 +15,7 @@ GRADE1200_DESIGN    = $(GRADE1200_DIR)/src/design.json
 GRADE1200_TRIAL     = $(GRADE1200_DIR)/trial/flow
 GRADE1200_TRIAL0937 = $(GRADE1200_DIR)/trial0937/flow
 
-.PHONY: grade1200-sources grade1200-trial grade1200-trial-1200 grade1200-trial-0937 grade1200-estimate grade1200-global \
+.PHONY: grade1200-sources grade1200-mutants grade1200-trial grade1200-trial-1200 grade1200-trial-0937 grade1200-estimate grade1200-global \
         grade1200-reports
 
 ifeq ($(BUILD),build/flow)
@@ -24,12 +24,35 @@ ifeq ($(BUILD),build/flow)
 # The 1.3 sources are taken as make metal3-sources left them, and made only
 # where they are missing, so that the grade never rewrites them under the
 # released builds.
-$(GRADE1200_DESIGN): flow/grade1200/design.py $(if $(wildcard $(METAL3_DESIGN)),,$(METAL3_DESIGN))
-	@mkdir -p $(dir $@)
+# The grade's RTL is the 1.3 RTL with the patches of eco/grade1200 applied
+# to a copy under GRADE1200_SRC. Its bench, model and cases stay those of
+# 1.3, which the grade's design description names where they lie.
+GRADE1200_SRC          = $(GRADE1200_DIR)/src
+GRADE1200_PATCHES      = $(wildcard eco/grade1200/rtl.patch)
+GRADE1200_SOURCE_STAMP = $(GRADE1200_DIR)/sources.sha256
+
+$(GRADE1200_SOURCE_STAMP): $(if $(wildcard $(METAL3_DESIGN)),,$(METAL3_DESIGN)) FORCE
+	$(call stamp,$@,$(METAL3_DESIGN) $(METAL3_RTL) $(GRADE1200_PATCHES) flow/grade1200/design.py \
+	    $(GRADE1200_SDC_DIR)/func.sdc,$(GRADE1200_PERIOD))
+
+$(GRADE1200_DESIGN): $(GRADE1200_SOURCE_STAMP)
+	rm -rf $(GRADE1200_SRC)
+	mkdir -p $(GRADE1200_SRC)
+	cp -r $(METAL3_SRC)/rtl $(GRADE1200_SRC)/
+	set -e; for patch in $(GRADE1200_PATCHES); do patch -d $(GRADE1200_SRC) -p1 -s --no-backup-if-mismatch < $$patch; done
 	$(PYTHON) flow/grade1200/design.py --design $(METAL3_DESIGN) --period $(GRADE1200_PERIOD) \
-	    --sdc $(GRADE1200_SDC_DIR)/func.sdc --out $@
+	    --sdc $(GRADE1200_SDC_DIR)/func.sdc --rtl-from $(METAL3_SRC) --rtl-to $(GRADE1200_SRC) --out $@
 
 grade1200-sources: $(GRADE1200_DESIGN)
+
+GRADE1200_RTL = $(patsubst $(METAL3_SRC)/%,$(GRADE1200_SRC)/%,$(METAL3_RTL))
+
+# ---------------------------------------------------------------- mutants of the changed lines
+# As for release 1.3, every changed line gets its own mutants, run by every
+# bench run of the 1.3 testbench at the grade's period.
+grade1200-mutants: $(GRADE1200_DESIGN)
+	$(PYTHON) tests/changed_mutants.py --mutants eco/grade1200/mutants.txt --patch eco/grade1200/mutants.patch \
+	    --src $(GRADE1200_SRC) --models $(METAL3_SRC)/tb/models --out $(GRADE1200_DIR)/mutants --threads $(THREADS)
 
 # ---------------------------------------------------------------- trials
 # Both trials run the same stages on the same RTL. Only the constraints
@@ -81,13 +104,14 @@ GRADE1200_FLOW         = $(GRADE1200_DIR)/flow
 GRADE1200_SETUP_MARGIN = 30
 GRADE1200_ECO_MARGIN   = 20
 GRADE1200_HOLD_MARGIN  = 8
+GRADE1200_ECO_HOLD_MARGIN = 9
 
-GRADE1200_MAKE = $(MAKE) BUILD=$(GRADE1200_FLOW) GRADE1200_SPARES=1 RTL_FILES="$(METAL3_RTL)" \
+GRADE1200_MAKE = $(MAKE) BUILD=$(GRADE1200_FLOW) GRADE1200_SPARES=1 RTL_FILES="$(GRADE1200_RTL)" \
                  SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc \
                  SDC_DIR=$(GRADE1200_SDC_DIR) VIEWS_SDC=$(GRADE1200_SDC_DIR)/views.sdc \
                  HANDOFF_LIMITS=signoff/$(DESIGN)_1200.limits.toml SETUP_MARGIN=$(GRADE1200_SETUP_MARGIN) HOLD_MARGIN=$(GRADE1200_HOLD_MARGIN) \
                  ECO_SCRIPT=flow/grade1200/eco.tcl ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN) \
-                 ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl
+                 ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl CHAIN_PERIOD=833.3 ECO_HOLD_MARGIN=$(GRADE1200_ECO_HOLD_MARGIN)
 
 GRADE1200_FINAL     = $(GRADE1200_FLOW)/final/$(DESIGN)
 GRADE1200_VIEW_TARGETS = synth place cts route eco equivalence picture check handoff liberty model-check chain-check \
