@@ -18,6 +18,17 @@ synth = "$flow/synth/mantella_fmu.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
 
+# ---------------------------------------------------------------- released views
+# The LEF and the Liberty models of release 2.0, as committed, against those
+# that make grade1200-views has just built.
+[[rebuilt]]
+committed = "views/2.0/*.lef"
+built     = "build/grade1200/views/*.lef"
+
+[[rebuilt]]
+committed = "views/2.0/*.lib"
+built     = "build/grade1200/views/*.lib"
+
 # ---------------------------------------------------------------- modes
 [[mode]]
 name = "func"
