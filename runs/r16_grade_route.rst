@@ -3,9 +3,9 @@
 .. Routes of the 1.3 RTL at the grade's period
 .. ============================================================================
 
-==============================================
+===============================================
 r16 Routes of the 1.3 RTL at the Grade's Period
-==============================================
+===============================================
 
 1 Run
 =====
