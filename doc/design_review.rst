@@ -593,25 +593,25 @@ base, the budgets at 833.3 ps and the hazards of a moved stage boundary.
 Three faults were found, all in the trial's proposed fixes and the spare
 plan (rows 50 to 52).
 
-The grade keeps the 1.3 RTL unchanged. A route of that RTL at 0.8333 ns by
-the flow's own route stage, through detailed routing and extraction and
-before any spares were placed (run r16), kept every class of path inside the
-core at 40 ps or more of setup slack at SS. The only ends within 40 ps were
-31 keypoint input ends, ``kp_data`` to ``u_loader.front_beat``, with the
-worst at +8.7 ps. Their margin goes to the hold cells that the keypoint
-inputs need at FF, because the gated loader flip-flops are clocked about
-20 ps after the mean clock arrival at FF and the hold cells are about 2.5
-times slower at SS than at FF. No report therefore calls for a moved stage
-boundary, a load enable in the loader or carry-save products in the gate.
-The loader keeps its two clock gates with ``kp_valid`` in their enables, and
-the gate keeps its stages, as released.
+A route of the 1.3 RTL at 0.8333 ns by the flow's own route stage, through
+detailed routing and extraction and before any spares were placed (run
+r16), kept every class of path inside the core at 40 ps or more of setup
+slack at SS. The only ends within 40 ps were 31 keypoint input ends,
+``kp_data`` to ``u_loader.front_beat``, with the worst at +8.7 ps. Their
+margin goes to the hold cells that the keypoint inputs need at FF, because
+the gated loader flip-flops are clocked about 20 ps after the mean clock
+arrival at FF and the hold cells are about 2.5 times slower at SS than at
+FF. No report therefore calls for a moved stage boundary, a load enable in
+the loader or carry-save products in the gate. The one RTL change of the
+grade takes ``kp_valid`` off the loader's two clock gate enables (row 50),
+and the gate keeps its stages, as released.
 
 The spare plan is derived again for the grade (row 52). Rows 53 to 60 give
-the outcome of the other cases worked, for a design with no RTL change. A
+the outcome of the other cases worked. A
 bench run named in this section is a run of the 1.3 testbench, unchanged,
 at 0.8333 ns. Every such run passed on the 1.3 RTL in run r15, and the
 grade's sign-off runs them on its netlists. The grade's own figures are
-recorded in run r17. The findings continue the numbering of Section 4 and
+recorded in runs r17 and r18. The findings continue the numbering of Section 4 and
 are listed in the following table.
 
 .. list-table::
@@ -635,23 +635,25 @@ are listed in the following table.
        leaves ``kp_data`` to ``back_beat`` near +45 ps, so the data bits
        gain nothing either.
      - high
-     - Not adopted. The grade keeps the 1.3 loader, with both clock gates
-       and ``kp_valid`` in their enables, because no path of run r16 calls
-       for a change there.
-     - bench test=frames and test=backpressure of the unchanged 1.3
-       testbench at 0.8333 ns. The detector draws a gap before a beat with
-       a chance of 20% in every fourth frame of the frames run, and of 50%,
-       80% and 30% in the three frames of the backpressure run, and holds
-       each beat until it is taken. ``kp_valid`` therefore falls and rises
-       at random, often for single cycles, but no run toggles it in every
-       cycle. The four-state check (``make xcheck``) holds ``kp_valid`` low
-       and ``kp_data`` at zero at 0.9375 ns and never sets the enable, and
-       the bench drives random, never unknown, ``kp_data`` while
-       ``kp_valid`` is low. A run that toggles ``kp_valid`` in every cycle
-       and a four-state run with ``kp_data`` unknown while ``kp_valid`` is
-       low are open. The grade's timing of ``kp_valid`` to both gate
-       enables and of ``kp_data`` to ``front_beat`` and ``back_beat`` at SS
-       and FF (run r17).
+     - Not adopted. The loader keeps both clock gates, and ``kp_valid`` is
+       taken off their enables instead: the front gate opens on
+       ``!front_valid || consume`` and the back gate on ``front_valid &&
+       !consume && !back_valid``. The valid flags still record whether a
+       beat was taken, so an entry written without a beat stays invalid,
+       and a held entry's gate stays closed. Both gates stay at the leaves
+       of the tree, where the tree stage puts clock gates.
+     - bench test=frames and test=backpressure of the 1.3 testbench at
+       0.8333 ns on the grade's RTL and netlists, in which the detector
+       draws a gap before a beat with a chance of 20% in every fourth
+       frame of the frames run, and of 50%, 80% and 30% in the three
+       frames of the backpressure run. The four-state check (``make
+       xcheck``) sends a frame of eight keypoint records with ``kp_valid``
+       high in every other cycle and ``kp_data`` unknown in every cycle
+       that ``kp_valid`` is low, on the grade's RTL and routed netlist.
+       The lockstep run against the 1.3 RTL for the stimuli of every bench
+       run (``make grade1200-lockstep``). The mutants of the changed lines
+       (``make grade1200-mutants``). The grade's timing of ``kp_data`` to
+       ``front_beat`` and ``back_beat`` at SS and FF (run r18).
    * - 51
      - The trial proposed moving part of each square into the difference
        stage and the add of the low and high products into the term stage,
@@ -679,7 +681,7 @@ are listed in the following table.
        carry inside the products, and no run is built to send landmarks of
        slots 0 and 1 back to back with a keypoint near the threshold in the
        first word of the second. The grade's timing of the partial-product
-       and term stages (run r17).
+       and term stages (run r18).
    * - 52
      - The spare plan for the next base (specification, Section 16.5)
        doubled 16 clusters with one more tie each. A cluster's three ties
@@ -703,7 +705,7 @@ are listed in the following table.
        with each spare taken out in turn, the input count of every tie (at
        most 13), and the same check seen to fail on a copy without one
        cluster. The structure and placement checks of the grade's sign-off
-       configuration (run r17).
+       configuration (run r18).
    * - 53
      - A stage boundary moved in the tracker would shift the conflict
        table's read or write against the forwarding compare on the word
@@ -724,7 +726,7 @@ are listed in the following table.
      - None needed.
      - bench test=conflict (reject frames) and test=frames (ceiling frames)
        of the unchanged 1.3 testbench at 0.8333 ns. The tracker's timing
-       at SS (run r17).
+       at SS (run r18).
    * - 55
      - An abort, a core reset or a fabric reset in the cycle that a moved
        register loads could leave that register in another frame than its
@@ -747,7 +749,7 @@ are listed in the following table.
      - bench test=chain of the unchanged 1.3 testbench at 0.8333 ns, which
        measures the latency in both directions and the credits at full
        rate. ``make grade1200-chain-hops`` and ``make grade1200-chain-check``
-       on the grade's routed build (run r17).
+       on the grade's routed build (run r18).
    * - 57
      - The port budgets count from the mean clock arrival, so a port
        register clocked away from the mean moves its port path by the
@@ -759,26 +761,28 @@ are listed in the following table.
      - None in the RTL. The keypoint inputs keep positive setup slack with
        their hold cells, and the loader keeps its clock gates.
      - ``make grade1200-hold-offset`` and the port figures of the grade's
-       sign-off at SS and FF (run r17)
+       sign-off at SS and FF (run r18)
    * - 58
      - Scan through every changed register and clock gate. No failure: no
-       register or clock gate of the RTL changes. The spare flip-flops are
+       register changes, and the loader's two clock gates keep their cells
+       and their test enable, only their functional enables change. The
+       spare flip-flops are
        new, hang on the clock tree and are spliced into the chains before
        the tree is built, and the spare clock gates are tied low and on no
        chain.
      - none
      - None needed.
      - scan shift simulation through every chain of the grade's netlist,
-       and the chain items of the grade's floorplan check (run r17)
+       and the chain items of the grade's floorplan check (run r18)
    * - 59
      - The grade meets setup with more SLVT cells than a build at
-       0.9375 ns (8.0% of the cells against 7.5% on the trials' global
-       routes, run r14). They are faster at FF, so hold needs more repair there, and
+       0.9375 ns (11.5% of the cells in run r17 against 6.1% in release
+       1.3). They are faster at FF, so hold needs more repair there, and
        the hold cells cost setup margin at SS. In run r16 that cost shows
        only at the keypoint inputs (row 57).
      - none
      - None in the RTL. Hold at FF is repaired by the flow's route stage.
-     - hold at FF in both modes in the grade's sign-off (run r17)
+     - hold at FF in both modes in the grade's sign-off (run r18)
    * - 60
      - The static drop at 1.2 GHz, with the SRAM power scaled to 2.25 and
        0.675 mW a macro, is estimated at 2.71% against the limit of 3%
@@ -788,10 +792,75 @@ are listed in the following table.
      - none
      - None in the RTL. The grade's decap is placed by the charge rule at
        its own clock, before the clock tree.
-     - IR drop check of the grade's sign-off (run r17)
+     - IR drop check of the grade's sign-off (run r18)
 
 The other cases worked showed no fault: the array's squares added in pairs,
 ``res_ready`` selecting between result FIFO heads formed ahead, SLVT cells on
 the tracker's ratio path, the crossings at 833.3 ps, clock insertion and
-area. The RTL changes among them are not made, since the grade keeps the
-1.3 RTL.
+area. None of their RTL changes is made, since no report calls for them.
+
+6 Review of the grade's specification
+=====================================
+
+Section 17 of the design specification was read once against the
+interface specification, the trial of run r14, the grade's limits,
+constraints and scripts, and the data of the first base (run r17), before
+the release build. The reading found four faults, and the release build
+found one more. They are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 61
+     - The routed ECO began with ``remove_fillers``, which also removes the
+       kit's decap cells, since they are spacers like its filler. The spare
+       stage's 23,925 decap cells were in the tree, route and finish
+       layouts and absent from the final layout of run r17.
+     - high
+     - The ECO takes out only the cells of ``FILL_CELLS``, by name. The
+       decap reserve of the spare stage follows each tile's measured
+       growth rather than a flat 30%, so that more of the charge tiles'
+       free sites hold decap.
+     - decap count and capacitance of the final layout against the spare
+       stage (run r18)
+   * - 62
+     - The section claimed a lockstep run, a proof of the routed netlist,
+       the scan shift and four-state checks on the routed netlist and the
+       views of ``views/2.0`` before any of them had run.
+     - medium
+     - Each claim of the section names the run that makes its figure, and
+       ``make signoff`` runs every one of these checks on the grade.
+     - the steps of ``make signoff`` for release 2.0 (run r18)
+   * - 63
+     - The plan of the grade takes ``kp_valid`` off the loader's clock gate
+       enables, and the first base kept the 1.3 loader without saying so.
+       The worst sign-off path of run r17 was ``kp_valid`` into the front
+       gate's enable (+49.3 ps).
+     - medium
+     - The enables are changed as the plan asks (row 50).
+     - as row 50
+   * - 64
+     - The interface specification and Sections 6.1 and 6.2 of the design
+       specification gave only the 0.9375 ns core clock and crossing bound,
+       and the stage table of Section 17.2 named the ``res_ready`` input
+       path into ``head`` as the mutual check.
+     - low
+     - Both documents give the grade's 0.8333 ns, and the table names the
+       SRAM read into ``head``.
+     - reading
+   * - 65
+     - The spare stage splices a spare flip-flop after its nearest
+       flip-flop. Where that flip-flop ends its chain, it followed the chain
+       past the scan-out buffer and spliced the spare behind it, where the
+       tree stage's chain walk stops, so the tree stage failed with 8,511
+       of 8,513 scan flip-flops on the chains.
+     - medium
+     - The splice stops at the scan-out buffer, as the chain walk does.
+     - the chain count of the tree stage and the scan shift simulation of
+       the routed netlist (run r18)

@@ -11,7 +11,8 @@ Mantella-FMU Interface Specification
 ==========
 
 Mantella-FMU is one flat macro, ``mantella_fmu``, with two clocks. All
-matching logic runs on the core clock ``clk`` (0.9375 ns). The AHB-Lite
+matching logic runs on the core clock ``clk`` (0.9375 ns, or 0.8333 ns in
+the 1.2 GHz grade of release 2.0). The AHB-Lite
 configuration port runs on the fabric clock ``hclk`` (2.5 ns), which is
 asynchronous to ``clk``. This document defines every port, record, register
 and access rule that can be observed from outside the macro. A testbench
