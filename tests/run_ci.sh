@@ -55,21 +55,23 @@ step base2_config  signoff run signoff/mantella_fmu_base2.toml --only lock,desig
 step base2_coverage python3 -m pytest -q -p no:cacheprovider tests/test_spare_coverage.py
 
 # ---------------------------------------------------------------- function of release 1.3
-# The 1.3 patches on top of those of 1.1, with their own configuration.
+# The 1.3 patches on top of those of 1.1, with their own configuration. Its
+# mutants and coverage were judged at its release and run again in make
+# signoff-all, and CI spends that time on the grade, whose RTL differs from
+# 1.3 in two lines.
 step metal3_sources  make metal3-sources
 step metal3_model    bash -c 'cd build/metal3/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
-step metal3_function signoff run signoff/mantella_fmu_metal3.toml --only lock,design,bench,mutants,coverage \
+step metal3_function signoff run signoff/mantella_fmu_metal3.toml --only lock,design,bench \
                          --out build/signoff/ci-metal3-function -j "$THREADS"
-# The 1.3 testbench at the 1.2 GHz period as well, as the sign-off command
-# runs it.
-step metal3_periods  python3 tests/bench_periods.py --config signoff/mantella_fmu_metal3.toml --period 0.8333 \
-                         --out build/periods-ci --threads "$THREADS"
 
-# ---------------------------------------------------------------- 1.2 GHz grade
-# The grade's configuration on the 1.3 sources, for the lock and the design.
-step grade1200_sources make grade1200-sources
-step grade1200_config  signoff run signoff/mantella_fmu_1200.toml --only lock,design \
-                           --out build/signoff/ci-grade1200 -j "$THREADS"
+# ---------------------------------------------------------------- function of release 2.0
+# The grade's RTL and its own configuration at 0.8333 ns, the lockstep run
+# against the 1.3 RTL with its two bad copies, and the LEF comparison.
+step grade1200_sources  make grade1200-sources
+step grade1200_function signoff run signoff/mantella_fmu_1200.toml --only lock,design,bench,mutants,coverage \
+                            --out build/signoff/ci-grade1200-function -j "$THREADS"
+step grade1200_lockstep make THREADS="$THREADS" grade1200-lockstep grade1200-lockstep-bad
+step lef_compare        python3 -m pytest -q -p no:cacheprovider tests/test_lef_compare.py
 
 # ---------------------------------------------------------------- flow through global placement
 step flow         make THREADS="$THREADS" synth floorplan place picture
@@ -79,6 +81,12 @@ step xcheck       make THREADS="$THREADS" xcheck
 step scan_shift   make THREADS="$THREADS" scan-shift
 step twins        make THREADS="$THREADS" twins
 step early        signoff run "$CONFIG" --early build/flow/place/3_place.def --out build/signoff/ci-early -j "$THREADS"
+
+# ---------------------------------------------------------------- grade flow through placement and its spares
+step grade1200_flow        make THREADS="$THREADS" grade1200-place grade1200-equivalence
+step grade1200_spares      make THREADS="$THREADS" grade1200-spare-checks
+step grade1200_early       signoff run signoff/mantella_fmu_1200.toml --early build/grade1200/flow/place/3_place.def \
+                               --out build/signoff/ci-grade1200-early -j "$THREADS"
 
 echo
 if [ "$failed" -ne 0 ]; then

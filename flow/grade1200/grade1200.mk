@@ -129,7 +129,7 @@ $(addprefix grade1200-,$(GRADE1200_VIEW_TARGETS)): grade1200-%: $(GRADE1200_DESI
 # Spare reach with each spare taken out and the tie loads, on the spare
 # stage's own placement, and the same check seen to fail on a copy without
 # one cluster.
-grade1200-spare-checks: grade1200
+grade1200-spare-checks: $(GRADE1200_DESIGN)
 	$(GRADE1200_MAKE) grade1200-spare-coverage grade1200-spare-coverage-bad
 
 grade1200-layout-picture: grade1200
