@@ -352,4 +352,5 @@ include flow/eco1/eco1.mk
 include flow/base2/base2.mk
 include flow/metal3/metal3.mk
 include flow/grade1200/grade1200.mk
--include flow/grade1200/spares.mk
+include flow/grade1200/spares.mk
+include tests/lockstep/lockstep.mk
