@@ -66,11 +66,12 @@ step metal3_function signoff run signoff/mantella_fmu_metal3.toml --only lock,de
 
 # ---------------------------------------------------------------- function of release 2.0
 # The grade's RTL and its own configuration at 0.8333 ns, the lockstep run
-# against the 1.3 RTL with its two bad copies, and the LEF comparison.
+# against the 1.3 RTL (its two bad copies run in make signoff), and the LEF
+# comparison.
 step grade1200_sources  make grade1200-sources
 step grade1200_function signoff run signoff/mantella_fmu_1200.toml --only lock,design,bench,mutants,coverage \
                             --out build/signoff/ci-grade1200-function -j "$THREADS"
-step grade1200_lockstep make THREADS="$THREADS" grade1200-lockstep grade1200-lockstep-bad
+step grade1200_lockstep make THREADS="$THREADS" grade1200-lockstep
 step lef_compare        python3 -m pytest -q -p no:cacheprovider tests/test_lef_compare.py
 
 # ---------------------------------------------------------------- flow through global placement

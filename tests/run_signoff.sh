@@ -10,8 +10,9 @@ THREADS="${THREADS:-8}"
 SIGNOFF_THREADS="${SIGNOFF_THREADS:-12}"
 
 # Release 1.3 is built on 1.2, 1.2 on 1.1 and 1.1 on 1.0, so every run
-# builds all four. Only 1.3 is signed off, with its exit criteria, unless
-# --all asks for the checks and sign-off of 1.0, 1.1 and 1.2 too.
+# builds all four, and release 2.0 on the 1.3 sources. Only 2.0 is signed
+# off, with its exit criteria, unless --all asks for the checks and
+# sign-off of 1.0, 1.1, 1.2 and 1.3 too.
 ALL=0
 if [ "${1:-}" = "--all" ]; then
     ALL=1
@@ -220,6 +221,7 @@ METAL3_RTL=$(python3 -c 'import json; print(" ".join("build/metal3/src/" + name 
 
 # ---------------------------------------------------------------- change, equivalence and views
 step metal3_flow        make THREADS="$THREADS" metal3 metal3-equivalence
+if [ "$ALL" -eq 1 ]; then
 step metal3_fault       make THREADS="$THREADS" metal3-equivalence-fault
 step metal3_coverage    make THREADS="$THREADS" metal3-coverage
 step metal3_handoff     make THREADS="$THREADS" metal3-handoff metal3-views
@@ -262,6 +264,66 @@ step metal3_criteria    python3 tests/exit_criteria.py --report build/signoff/ma
                             --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
                             --chain $METAL3/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/metal3_criteria.log"
+fi
+
+
+# ================================================================ release 2.0
+# The 1.2 GHz grade is a new base of the 1.3 sources at 0.8333 ns. Its build
+# lies under build/grade1200/flow and is signed off with its own
+# configuration and limits.
+GRADE=build/grade1200/flow
+GRADE_CONFIG=signoff/mantella_fmu_1200.toml
+GRADE_RTL=$(python3 -c 'import json; print(" ".join("build/grade1200/src/" + name for name in json.load(open("design.json"))["files"]))')
+
+# ---------------------------------------------------------------- layout, equivalence, spares and views
+step grade_flow         make THREADS="$THREADS" grade1200 grade1200-final-equivalence grade1200-layout-picture
+step grade_classes      make THREADS="$THREADS" grade1200-classes
+step grade_spares       make THREADS="$THREADS" grade1200-spare-checks
+step grade_handoff      make THREADS="$THREADS" grade1200-views
+step grade_lef          make THREADS="$THREADS" grade1200-lef-compare
+
+# ---------------------------------------------------------------- ports against 1.3 and the changed lines
+step grade_lockstep     make THREADS="$THREADS" grade1200-lockstep grade1200-lockstep-bad
+step grade_mutants      make THREADS="$THREADS" grade1200-mutants
+
+# ---------------------------------------------------------------- floorplan, clocks and threshold voltages
+step grade_routed       python3 flow/check_floorplan.py --def $GRADE/final/mantella_fmu.def \
+                            --plan $GRADE/floorplan/floorplan.json --lefs $LEFS --stage routed
+step grade_bumps        python3 flow/bump_sources.py --def $GRADE/final/mantella_fmu.def \
+                            --out signoff/mantella_fmu.bumps.toml --check
+step grade_clocks       python3 flow/check_clocks.py --summary $GRADE/eco/timing/func_slow_summary.txt \
+                            --clock clk hclk --max-insertion 350 --max-skew 80
+step grade_slvt         python3 flow/cell_report.py --def $GRADE/final/mantella_fmu.def --lefs $LEFS --slvt-max 32
+
+# ---------------------------------------------------------------- simulations of the routed netlist
+step grade_xcheck       make THREADS="$THREADS" xcheck XCHECK_RTL="$GRADE_RTL" \
+                            XCHECK_NETLIST=$GRADE/final/mantella_fmu.v CHECK_DIR=build/grade1200/checks-routed
+step grade_scan_shift   make THREADS="$THREADS" scan-shift SCAN_NETLIST=$GRADE/final/mantella_fmu.v \
+                            SCAN_STITCH=$GRADE/spares/stitch.txt CHECK_DIR=build/grade1200/checks-routed
+
+# ---------------------------------------------------------------- abutment, models and analyses
+step grade_twins        python3 flow/check_twins.py --lef $GRADE/handoff/mantella_fmu.lef --macro mantella_fmu
+step grade_models       make -k THREADS="$THREADS" grade1200-model-check
+step grade_chain        make THREADS="$THREADS" grade1200-chain-check
+step grade_hold_budget  make THREADS="$THREADS" grade1200-hold-budget
+step grade_chain_hops   make THREADS="$THREADS" grade1200-chain-hops
+
+# ---------------------------------------------------------------- sign-off of 2.0
+grade_signoff() {
+    signoff run "$GRADE_CONFIG" --out build/signoff/mantella_fmu_1200 -j "$SIGNOFF_THREADS" || return 1
+    [ "$(python3 -c 'import json; print(json.load(open("build/signoff/mantella_fmu_1200/report.json"))["verdict"])')" = PASS ]
+}
+step grade_signoff      grade_signoff
+grep -E '^SIGNOFF ' "$LOGS/grade_signoff.log" | tail -n 1
+step grade_hold_offset  make THREADS="$THREADS" grade1200-hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu_1200
+
+# ---------------------------------------------------------------- exit criteria of 2.0
+MODELS=$GRADE/views/model_check
+step grade_criteria     python3 tests/exit_criteria.py --report build/signoff/mantella_fmu_1200/report.json \
+                            --twins "$LOGS/grade_twins.log" \
+                            --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
+                            --chain $GRADE/views/chain_check/{ss,ff}_verdict.txt
+cat "$LOGS/grade_criteria.log"
 
 
 # ================================================================ testbench at other core clock periods
