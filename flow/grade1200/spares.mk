@@ -33,21 +33,34 @@ GRADE1200_SPARE_PASSES        = 6
 
 # ---------------------------------------------------------------- decap
 # The charge rule of Section 15.3 at the grade's clock, with the SRAM power
-# scaled to it. In the trial at 0.8333 ns the clock tree and repair took the
-# placed 33,963 cells (5,795.4 um2) to 35,361 after the tree and 35,537
-# (6,009.8 um2) after routing. By 10 um tile that growth took up to 12.0 um2,
-# 29% of the tile's free sites, beside the south pin window, and 2% in the
-# median tile (flow/grade1200/spare_reserve.py on the trial's placed and
-# routed DEFs). Every gap in a decap tile therefore keeps 30% of its sites
-# free for the tree and repair. Filler goes in after routing.
+# scaled to it. Filler goes in after routing.
 GRADE1200_DECAP_TILE          = 10
 GRADE1200_DECAP_SIZES         = x10 x6 x4 x2 x1
 GRADE1200_DECAP_ACTIVITY      = 0.1
 GRADE1200_DECAP_CHARGE_SHARE  = 0.95
-GRADE1200_DECAP_RESERVE       = 0.30
 GRADE1200_SUPPLY_VOLTAGE      = 0.63
 GRADE1200_CLOCK_RATE          = 1.2e9
 GRADE1200_SRAM_POWER          = fakeram7_256x256 2.25 fakeram_256x64 0.675 fakeram7_256x34 0.675
+
+# Each decap tile keeps free sites for the cells that the tree and the
+# repair add to it later. The growth table holds what they added in each
+# tile of the grade's flow run without this stage (placement, tree and
+# route at the grade's margins, 33,963 placed cells): 241.4 um2 in 148
+# tiles, up to 12.0 um2 beside the south pin window, where the keypoint
+# inputs take their hold buffers. A tile keeps 1.5 times its growth plus
+# 3 um2, about 13 leaf buffers. In four builds of the grade no decap tile
+# grew by more than 1.5 times its table figure plus 2.2 um2, since the
+# repair puts its cells a little elsewhere from run to run. With 2 um2 the
+# tree builder found too little room for its leaves in three of four runs,
+# built about 330 leaves in place of 430, and put about 30 ps on the
+# insertion. The reserve is kept in pieces of at least one BUFx12, the
+# tree's widest leaf. Sites within 4 um of an SRAM clock pin get no decap,
+# because the tree stage puts the SRAM's clock buffer there.
+GRADE1200_DECAP_GROWTH          = flow/grade1200/spare_growth.txt
+GRADE1200_DECAP_MARGIN          = 1.5
+GRADE1200_DECAP_FLOOR           = 3.0
+GRADE1200_DECAP_CHUNK           = 0.864
+GRADE1200_DECAP_CLOCK_CLEARANCE = 4.0
 
 # ---------------------------------------------------------------- stage
 SPARES_DIR     = $(BUILD)/spares
@@ -55,12 +68,14 @@ SPARES_DB      = $(SPARES_DIR)/3_spares.odb
 SPARES_DEF     = $(SPARES_DIR)/3_spares.def
 SPARES_NETLIST = $(SPARES_DIR)/3_spares.v
 SPARES_STAMP   = $(SPARES_DIR)/inputs.sha256
-SPARES_FILES   = tools/stage.tcl flow/grade1200/spares.tcl flow/grade1200/spare_plan.py flow/views.tcl
+SPARES_FILES   = tools/stage.tcl flow/grade1200/spares.tcl flow/grade1200/spare_plan.py flow/views.tcl \
+                 $(GRADE1200_DECAP_GROWTH)
 SPARES_VARS    = $(LAYOUT_VERSION) $(GRADE1200_SPARE_GRID) $(GRADE1200_SPARE_CELLS) $(GRADE1200_SPARE_TIE) \
                  $(GRADE1200_SPARE_TIE_LOADS) $(GRADE1200_SPARE_DISTANCE) $(GRADE1200_SPARE_FLOP_DISTANCE) \
                  $(GRADE1200_SPARE_MIN_LOGIC) $(GRADE1200_SPARE_UNCOUNTED) $(GRADE1200_SPARE_FABRIC_FLOPS) \
                  $(GRADE1200_SPARE_PASSES) $(GRADE1200_DECAP_TILE) $(GRADE1200_DECAP_SIZES) $(GRADE1200_DECAP_ACTIVITY) \
-                 $(GRADE1200_DECAP_CHARGE_SHARE) $(GRADE1200_DECAP_RESERVE) $(GRADE1200_SUPPLY_VOLTAGE) \
+                 $(GRADE1200_DECAP_CHARGE_SHARE) $(GRADE1200_DECAP_MARGIN) $(GRADE1200_DECAP_FLOOR) \
+                 $(GRADE1200_DECAP_CHUNK) $(GRADE1200_DECAP_CLOCK_CLEARANCE) $(GRADE1200_SUPPLY_VOLTAGE) \
                  $(GRADE1200_CLOCK_RATE) $(GRADE1200_SRAM_POWER) $(MACRO_HALO) $(SCAN_CHAINS) $(SCAN_MAX_LENGTH) \
                  $(SCAN_FABRIC_CHAIN) $(SCAN_FABRIC_CLOCK) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
 
@@ -72,7 +87,10 @@ SPARES_SETTINGS = SPARE_GRID="$(GRADE1200_SPARE_GRID)" SPARE_CELLS="$(GRADE1200_
                   SPARE_FABRIC_FLOPS=$(GRADE1200_SPARE_FABRIC_FLOPS) SPARE_PASSES=$(GRADE1200_SPARE_PASSES) \
                   DECAP_TILE=$(GRADE1200_DECAP_TILE) DECAP_SIZES="$(GRADE1200_DECAP_SIZES)" \
                   DECAP_ACTIVITY=$(GRADE1200_DECAP_ACTIVITY) DECAP_CHARGE_SHARE=$(GRADE1200_DECAP_CHARGE_SHARE) \
-                  DECAP_RESERVE=$(GRADE1200_DECAP_RESERVE) SUPPLY_VOLTAGE=$(GRADE1200_SUPPLY_VOLTAGE) \
+                  DECAP_GROWTH=$(GRADE1200_DECAP_GROWTH) DECAP_MARGIN=$(GRADE1200_DECAP_MARGIN) \
+                  DECAP_FLOOR=$(GRADE1200_DECAP_FLOOR) DECAP_CHUNK=$(GRADE1200_DECAP_CHUNK) \
+                  DECAP_CLOCK_CLEARANCE=$(GRADE1200_DECAP_CLOCK_CLEARANCE) \
+                  SUPPLY_VOLTAGE=$(GRADE1200_SUPPLY_VOLTAGE) \
                   CLOCK_RATE=$(GRADE1200_CLOCK_RATE) SRAM_POWER="$(GRADE1200_SRAM_POWER)" PYTHON=$(PYTHON)
 
 $(SPARES_STAMP): $(PLACE_DB) FORCE

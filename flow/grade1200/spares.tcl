@@ -484,12 +484,9 @@ proc flavour_of {inst} {
     return ""
 }
 
-# The clock tree and the repair after it still need free sites, so each
-# gap keeps the reserve share of its width at its right end, where the
-# legalizer finds it beside the cells that the tree and repair serve. The
-# decap is fixed. Left movable, it made the legalizer place the whole core
-# again when the tree's trunk buffers went in, and moved decap by up to
-# 99 um and the logic by 11 um on average.
+# The decap is fixed. Left movable, it made the legalizer place the whole
+# core again when the tree's trunk buffers went in, and moved decap by up
+# to 99 um and the logic by 11 um on average.
 set row_cells {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getType] eq "BLOCK"} continue
@@ -497,15 +494,53 @@ foreach inst [$block getInsts] {
     dict lappend row_cells [$box yMin] [list [$box xMin] [$box xMax] $inst]
 }
 
-set decaps     0
-set decap_area 0
-set free_area  0
-set decap_count {}
+# The tree stage hangs each SRAM on a buffer of its own beside the SRAM's
+# clock pin, and the legalizer takes it from there to the nearest free
+# sites outside the halo. Sites near the pin therefore get no decap.
+set clock_pins {}
+set clearance  [expr {round($::env(DECAP_CLOCK_CLEARANCE) * $dbu)}]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] ne "BLOCK"} continue
+    set pin [$inst findITerm clk]
+    if {$pin eq "NULL"} { error "SRAM [$inst getName] has no clk pin" }
+    set box [$pin getBBox]
+    lappend clock_pins [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+                            [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+}
+
+# clear_of_pins ROW X0 X1 gives the parts of a gap outside every clearance
+# box, on the row's sites.
+proc clear_of_pins {row x0 x1} {
+    set box    [$row getBBox]
+    set origin [$box xMin]
+    set site   [[$row getSite] getWidth]
+    set parts  [list [list $x0 $x1]]
+    foreach pin $::clock_pins {
+        lassign $pin left bottom right top
+        if {[$box yMax] <= $bottom || [$box yMin] >= $top} continue
+        set left  [expr {$origin + (($left - $origin) / $site) * $site}]
+        set right [expr {$origin + (($right - $origin + $site - 1) / $site) * $site}]
+        set kept {}
+        foreach part $parts {
+            lassign $part a b
+            if {$b <= $left || $a >= $right} { lappend kept $part; continue }
+            if {$a < $left}  { lappend kept [list $a $left] }
+            if {$b > $right} { lappend kept [list $right $b] }
+        }
+        set parts $kept
+    }
+    return $parts
+}
+
+# free gaps of every row, with the flavour and tile of each
+set gaps      {}
+set free_area 0
+set tile_free {}
 foreach row [$block getRows] {
-    set box  [$row getBBox]
-    set y    [$box yMin]
-    set site [[$row getSite] getWidth]
-    set cells {}
+    set box    [$row getBBox]
+    set y      [$box yMin]
+    set height [$box dy]
+    set cells  {}
     if {[dict exists $row_cells $y]} {
         foreach cell [dict get $row_cells $y] {
             lassign $cell x0 x1
@@ -520,24 +555,14 @@ foreach row [$block getRows] {
         lassign $cell x0 x1 inst
         set x0 [expr {min($x0, [$box xMax])}]
         if {$x0 > $start} {
-            set free_area [expr {$free_area + ($x0 - $start) * [$box dy]}]
+            set free_area [expr {$free_area + ($x0 - $start) * $height}]
             set flavour  [expr {$left ne "" ? [flavour_of $left] : ($inst ne "" ? [flavour_of $inst] : "")}]
-            set gap_tile "[expr {(($start + $x0) / 2) / $tile}] [expr {($y + [$box dy] / 2) / $tile}]"
+            set gap_tile "[expr {(($start + $x0) / 2) / $tile}] [expr {($y + $height / 2) / $tile}]"
             if {$flavour ne "" && [dict exists $tiles $gap_tile]} {
-                set x     $start
-                set limit [expr {$start + int(($x0 - $start) * (1.0 - $::env(DECAP_RESERVE)) / $site) * $site}]
-                foreach master [dict get $decap_masters $flavour] {
-                    set width [$master getWidth]
-                    while {$x + $width <= $limit} {
-                        set decap [odb::dbInst_create $block $master "decap_$decaps"]
-                        $decap setOrient [$row getOrient]
-                        $decap setLocation $x $y
-                        $decap setPlacementStatus FIRM
-                        incr decaps
-                        dict incr decap_count [$master getName]
-                        set decap_area [expr {$decap_area + $width * [$master getHeight]}]
-                        set x [expr {$x + $width}]
-                    }
+                foreach part [clear_of_pins $row $start $x0] {
+                    lassign $part a b
+                    lappend gaps [list $row $a $b $flavour $gap_tile]
+                    dict incr tile_free $gap_tile [expr {($b - $a) * $height}]
                 }
             }
         }
@@ -545,6 +570,82 @@ foreach row [$block getRows] {
         if {$inst ne ""} { set left $inst }
     }
 }
+
+# ---------------------------------------------------------------- reserve for the tree and repair
+# The tree and the repair put cells in after this stage. Each tile keeps
+# DECAP_MARGIN times the growth that they caused there in a build without
+# this stage (the table DECAP_GROWTH), plus DECAP_FLOOR.
+set growth {}
+set table [open $::env(DECAP_GROWTH)]
+foreach line [split [read $table] \n] {
+    if {[string match "#*" $line] || ![llength $line]} continue
+    if {[llength $line] != 3 || ![string is integer [lindex $line 0]] || ![string is double [lindex $line 2]]} {
+        error "unreadable line in $::env(DECAP_GROWTH): $line"
+    }
+    lassign $line column row area
+    dict set growth "$column $row" $area
+}
+close $table
+if {![dict size $growth]} { error "no tile in $::env(DECAP_GROWTH)" }
+
+set reserve       {}
+set reserve_total 0.0
+set reserve_grown 0
+dict for {key free} $tile_free {
+    set grown  [expr {[dict exists $growth $key] ? [dict get $growth $key] : 0.0}]
+    set wanted [expr {($::env(DECAP_MARGIN) * $grown + $::env(DECAP_FLOOR)) * $dbu * $dbu}]
+    dict set reserve $key [expr {min(1.0, $wanted / double($free))}]
+    set reserve_total [expr {$reserve_total + min($wanted, $free)}]
+    if {$grown > 0} { incr reserve_grown }
+}
+puts [format "decap: reserve of %.1f um2 kept free in %d tiles, %d of which have a growth figure" \
+    [expr {$reserve_total / double($dbu * $dbu)}] [dict size $reserve] $reserve_grown]
+
+# ---------------------------------------------------------------- decap cells
+# A tile's reserve is kept in pieces of at least DECAP_CHUNK at the right
+# end of a gap, beside a cell that the legalizer can shift. A sliver of a
+# few sites holds no buffer, so the tile's share is carried from gap to gap
+# until it makes a piece, and the sites left over behind the decap count
+# against it.
+set chunk       [expr {round($::env(DECAP_CHUNK) * $dbu)}]
+set owed        {}
+set decaps      0
+set decap_area  0
+set decap_count {}
+foreach gap $gaps {
+    lassign $gap row start end flavour key
+    set height [[$row getBBox] dy]
+    set site   [[$row getSite] getWidth]
+    set width  [expr {$end - $start}]
+    set debt   [expr {([dict exists $owed $key] ? [dict get $owed $key] : 0.0) + [dict get $reserve $key] * $width * $height}]
+    set keep   [expr {$debt > 0 ? min($width, max($debt / $height, $chunk)) : 0}]
+    set limit  [expr {$start + int(($width - $keep) / $site) * $site}]
+    set x      $start
+    foreach master [dict get $decap_masters $flavour] {
+        set size [$master getWidth]
+        while {$x + $size <= $limit} {
+            set decap [odb::dbInst_create $block $master "decap_$decaps"]
+            $decap setOrient [$row getOrient]
+            $decap setLocation $x [[$row getBBox] yMin]
+            $decap setPlacementStatus FIRM
+            incr decaps
+            dict incr decap_count [$master getName]
+            set decap_area [expr {$decap_area + $size * [$master getHeight]}]
+            set x [expr {$x + $size}]
+        }
+    }
+    dict set owed $key [expr {$debt - ($end - $x) * $height}]
+}
+
+set listing [open $stage_dir/reserve.txt w]
+puts $listing "# tile column, row, sites kept free (um2), free sites before decap (um2)"
+foreach key [lsort -dictionary [dict keys $tile_free]] {
+    set free [dict get $tile_free $key]
+    set kept [expr {[dict get $reserve $key] * $free - [dict get $owed $key]}]
+    puts $listing [format "%3d %3d %7.2f %7.2f" {*}$key [expr {$kept / double($dbu * $dbu)}] [expr {$free / double($dbu * $dbu)}]]
+}
+close $listing
+
 puts [format "decap: %d cells, %.1f um2 in %d tiles of %s um, %.1f%% of the %.1f um2 of free sites" $decaps \
     [expr {$decap_area / double($dbu * $dbu)}] [dict size $tiles] $::env(DECAP_TILE) \
     [expr {100.0 * $decap_area / $free_area}] [expr {$free_area / double($dbu * $dbu)}]]
