@@ -106,7 +106,12 @@ def main():
 
     # one build for all mutants
     started = time.time()
+    # The bench's main process compiles to one very large function. Split
+    # functions without optimisation take the build from about half an hour
+    # to minutes, and the runs stay short.
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(args.threads),
+               "--output-split-cfuncs", "1000", "--output-groups", str(args.threads),
+               "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
                "--top-module", design["bench"]["top"], "-Mdir", str(out / "verilator")] + [str(s) for s in sources]
     with open(out / "verilator.log", "w") as log:
         if subprocess.run(command, cwd=ROOT, stdout=log, stderr=subprocess.STDOUT).returncode != 0:

@@ -171,6 +171,7 @@ proc scan_sink {flop} {
             set pin    [[$iterm getMTerm] getName]
             set master [[$inst getMaster] getName]
             if {$pin eq "SI" && [string match SDF* $master]} { return $iterm }
+            if {$pin eq "A" && [string match scan_out_buffer* [$inst getName]]} { return $iterm }
             if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master]} {
                 set output [pin_net $inst Y]
                 foreach bterm [$output getBTerms] {
