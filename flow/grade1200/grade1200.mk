@@ -148,7 +148,7 @@ grade1200-views: grade1200-handoff
 	done
 	@head -qn 1 $(addprefix $(GRADE1200_VIEWS)/,$(BASE2_VIEW_FILES))
 
-grade1200-release-views: grade1200-views
+grade1200-release-views: grade1200-lef-compare
 	@mkdir -p views/2.0
 	cp $(addprefix $(GRADE1200_VIEWS)/,$(BASE2_VIEW_FILES)) views/2.0/
 

@@ -55,10 +55,13 @@ GRADE1200_SRAM_POWER          = fakeram7_256x256 2.25 fakeram_256x64 0.675 faker
 # built about 330 leaves in place of 430, and put about 30 ps on the
 # insertion. The reserve is kept in pieces of at least one BUFx12, the
 # tree's widest leaf. Sites within 4 um of an SRAM clock pin get no decap,
-# because the tree stage puts the SRAM's clock buffer there.
+# because the tree stage puts the SRAM's clock buffer there. A floor of
+# 3 um2 left the repair too little room beside the gate and array logic,
+# which lost 10 to 20 ps in every class (ECO setup +7.9 ps), and 6 um2 kept
+# +40.7 ps with 10 pF less decap (run r18).
 GRADE1200_DECAP_GROWTH          = flow/grade1200/spare_growth.txt
 GRADE1200_DECAP_MARGIN          = 1.5
-GRADE1200_DECAP_FLOOR           = 3.0
+GRADE1200_DECAP_FLOOR           = 6.0
 GRADE1200_DECAP_CHUNK           = 0.864
 GRADE1200_DECAP_CLOCK_CLEARANCE = 4.0
 
