@@ -17,6 +17,24 @@ mantella_fmu,setup_slack_ns,0.030296
 mantella_fmu,synth_cells,29990
 mantella_fmu,timed_endpoints,36666
 mantella_fmu,wire_length_um,410570
+mantella_fmu_1200,bench_lane_cycles_per_candidate,65.82
+mantella_fmu_1200,bench_lane_cycles_per_candidate_bound,66.2
+mantella_fmu_1200,bench_match_end_ns,9024.2
+mantella_fmu_1200,bench_match_start_ns,3341.9
+mantella_fmu_1200,bench_typical_lane_cycles_per_candidate,133.13
+mantella_fmu_1200,cell_area_um2,6085.24
+mantella_fmu_1200,core_area_um2,38070.9
+mantella_fmu_1200,die_area_um2,38970.7
+mantella_fmu_1200,excepted_endpoints,740
+mantella_fmu_1200,exceptions,14
+mantella_fmu_1200,hold_slack_ns,0.006201
+mantella_fmu_1200,max_delays_ns,0.8333
+mantella_fmu_1200,period_ns,0.8333
+mantella_fmu_1200,power_mw,59.1624
+mantella_fmu_1200,setup_slack_ns,0.048114
+mantella_fmu_1200,synth_cells,30446
+mantella_fmu_1200,timed_endpoints,36998
+mantella_fmu_1200,wire_length_um,421052
 mantella_fmu_base2,bench_lane_cycles_per_candidate,65.82
 mantella_fmu_base2,bench_lane_cycles_per_candidate_bound,66.2
 mantella_fmu_base2,bench_match_end_ns,10131.1
