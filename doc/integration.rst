@@ -355,3 +355,59 @@ The two flip-flops keep their leaves and their places in their chains,
 so the chain lengths of release 1.2 hold. They capture function now in
 place of a tied 0, so the test patterns of 1.2 do not hold for 1.3 and must
 be generated again from the 1.3 netlist.
+
+11 Release 2.0
+==============
+
+Release 2.0 is the 1.2 GHz grade of release 1.3. Its function, register map
+and behaviour at every port are those of 1.3, and it has the outline, pins,
+pin layers, shapes, pin order and chain twins of the 1.3 LEF, so it takes
+the place of a 1.3 instance in the same array with no change to the top's
+floorplan or wiring. Inside the outline it is a new layout with its own
+synthesis, spares, decap, tree and routing (Mantella-FMU Design
+Specification, Section 17). The LEF and the Liberty models of both modes at
+SS, TT and FF are committed under ``views/2.0``, and make rebuilds them from
+the routed 2.0 database (``make grade1200-views``).
+
+Each release is signed off at the core clock of the following table. The
+``hclk`` period, the scan shift clock, the uncertainties and the port
+budgets are the same for all.
+
+=========  ===================  ========================================
+Release    ``clk`` signed off   Configuration
+=========  ===================  ========================================
+1.0        0.9375 ns            ``signoff/mantella_fmu.toml``
+1.1        0.9375 ns            ``signoff/mantella_fmu_eco1.toml``
+1.2        0.9375 ns            ``signoff/mantella_fmu_base2.toml``
+1.3        0.9375 ns            ``signoff/mantella_fmu_metal3.toml``
+2.0        0.8333 ns            ``signoff/mantella_fmu_1200.toml``
+=========  ===================  ========================================
+
+An array of 2.0 instances needs the following from the top:
+
+- A core clock of 1.2 GHz or slower. At 1.2 GHz it is one eighth of the
+  LPDDR5X-9600 data rate, so the top may derive ``clk`` from the clock of
+  its memory subsystem by division. The macro makes no assumption on the
+  phase of ``clk`` against that memory, and its keypoint, result and chain
+  ports stay synchronous to ``clk`` alone.
+- The four roots balanced as in Section 5. The insertion of the 2.0 macro
+  over every register and SRAM clock pin is 236.1 to 270.6 ps at SS,
+  178.3 to 205.7 ps at TT and 145.0 to 168.4 ps at FF for ``clk``, and
+  67.4 to 69.5 ps at SS for ``hclk`` (run r18). The models carry the same
+  insertion in their arcs.
+- The chain hops between abutted 2.0 instances at 0.8333 ns. Timed with the
+  2.0 models in a two-instance top with a balanced, propagated clock, the
+  chain paths keep 338.0 ps of setup at SS and 154.3 ps and 77.9 ps of hold
+  at SS and FF (run r18). Inside the macro the chain's pin paths keep
+  214.7 ps from the west pins and 155.7 ps to the east pins at SS, and the
+  chain holds three registers each way, as in 1.3.
+- The SRAM power of the hand-off table, which the 2.0 figures scale with the
+  clock to 2.25 mW a descriptor bank and 0.675 mW for each other macro,
+  11.7 mW an instance and 46.8 mW for the four. It is an estimate.
+
+A 1.3 and a 2.0 instance may stand in one array only at the clock of 1.3,
+since the chain paths between them are timed for neither pairing at
+0.8333 ns. The keypoint loader of 2.0 opens its front clock gate in every
+cycle in which its front entry is empty, so it draws a little more clock
+power than 1.3 while idle. The test patterns of 1.3 do not hold for 2.0,
+whose netlist is new, and must be generated from the 2.0 netlist.

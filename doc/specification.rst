@@ -23,7 +23,8 @@ applies the ratio test. A conflict table holds the best landmark of each
 keypoint, and a final pass sends only mutual-nearest pairs on the result
 stream.
 
-All matching logic runs on the core clock ``clk`` at 1.0667 GHz (0.9375 ns).
+All matching logic runs on the core clock ``clk`` at 1.0667 GHz (0.9375 ns),
+or at 1.2 GHz (0.8333 ns) in release 2.0 (Section 17).
 The AHB-Lite configuration port runs on the fabric clock ``hclk`` at 400 MHz,
 asynchronous to ``clk``. The ports, records, registers, number formats and
 matching rules are defined in the Mantella-FMU Interface Specification and
@@ -547,7 +548,8 @@ in six to eight cycles, so ten entries sustain one beat a cycle with margin.
 ----------
 
 The two clocks are given in the following table. In shift mode ``scan_en``
-and ``test_mode`` are 1.
+and ``test_mode`` are 1. Release 2.0 runs ``clk`` at 0.8333 ns in the
+functional mode.
 
 ==========  ==========  ==========  =====================================
 Clock       func        shift       Sinks
@@ -589,7 +591,8 @@ and acknowledge handshake. The crossings are given in the following table.
      - clk to hclk
      - ``fmu_reset_sync`` on ``hclk``
 
-All paths between the clocks are held to at most 0.9375 ns by a maximum-delay
+All paths between the clocks are held to at most one core period (0.9375 ns,
+and 0.8333 ns in release 2.0) by a maximum-delay
 constraint in place of a setup check. A held value is sampled no earlier than
 two destination clock edges after its qualifying request or acknowledge
 arrives, which is later than one core period after launch, so this bound lets
@@ -1626,4 +1629,292 @@ clusters of the table get a second gate of each combinational type and a
 second clock gate, with one more tie cell, about 240 cells or 0.7% of the
 placed cells, or a cluster is added between those of the table where the
 logic leaves no room beside them. The reach of 35 um and the mix of types
-stay as they are.
+stay as they are. On a new base with its own placement and period these figures
+do not hold: the grade of Section 17.6 derives the reach again, finds its
+own weak clusters and gives a doubled cluster five ties, for 903 spare
+cells in all.
+
+17 Release 2.0, the 1.2 GHz grade
+==================================
+
+17.1 Design
+-----------
+
+Release 2.0 runs the core clock at 1.2 GHz (0.8333 ns, one eighth of the
+LPDDR5X-9600 data rate) for arrays that pair with that memory. Its function,
+register map and behaviour at every port are those of release 1.3, and it
+takes the place of a 1.3 instance in the four-instance array with the same
+outline (279.18 by 139.59 um), pins, pin layers, widths, offsets, pin order
+and chain twins. The ``hclk`` domain, scan shift, the uncertainties, the port
+budgets, the insertion and skew limits and the IR limit are those of Section
+7.1. The SRAM power assumed for the IR analysis is scaled with the clock, to
+2.25 mW for a descriptor bank and 0.675 mW for each of the other macros.
+
+The grade is a new base. Synthesis runs at 0.8333 ns with the constraints of
+``constraints/grade1200``, and the floorplan, placement, spare cells and
+decap, clock tree, routing, filler and a routed ECO follow as the flow's own
+stages, each with its database, under ``build/grade1200/flow`` (``make
+grade1200``). The outline, pins and macro places are those of Section 8.
+The flow differs from that of release 1.0 in these points:
+
+- a spare stage between placement and the tree places the spare clusters
+  and the decap (Sections 17.6 and 17.7),
+- the repair after the tree and after the global route aims at 30 ps of
+  setup slack and 8 ps of hold slack, against 5 and 5 (run r16),
+- the routed ECO repairs setup on the extracted wires, to 20 ps, before it
+  repairs hold, to 9 ps at FF (``flow/grade1200/eco.tcl``), and takes out
+  the filler alone, so that the decap stays.
+
+The sign-off configuration is ``signoff/mantella_fmu_1200.toml`` with the
+locked limits of the grade, and the released views are those of
+``views/2.0``.
+
+17.2 RTL
+--------
+
+The grade's RTL is the RTL of release 1.3 with one change, in the keypoint
+loader (``eco/grade1200/rtl.patch``, which make applies after the patches of
+releases 1.1 and 1.3 to a copy under ``build/grade1200/src``). No register
+is added, removed or moved, so every port shows in every cycle what it
+shows in 1.3.
+
+The loader holds two beat entries of 257 flip-flops (``front_beat`` and
+``back_beat``), each behind a clock gate. In 1.3 a gate opens only for a
+beat taken in that cycle, so both enables carry ``kp_valid``, the keypoint
+input with the least room inside the macro. In 2.0 a gate opens in every
+cycle in which its entry may be written, as the following table gives, and
+the valid flags, which are unchanged, record whether a beat was taken. An
+entry written without a beat therefore stays invalid, and the gate of a
+held entry stays closed. Both gates keep their cells and their test enable.
+
+=========  =================================================  ========================================
+Gate       Enable in 1.3                                      Enable in 2.0
+=========  =================================================  ========================================
+front      ``(back_valid && consume) ||                       ``!front_valid || consume``
+           (take && (!front_valid || consume))``
+back       ``take && front_valid && !consume``                ``front_valid && !consume && !back_valid``
+=========  =================================================  ========================================
+
+The change takes ``kp_valid`` off both gate enables and leaves it only on the
+valid flags, the record framing and ``kp_ready``. In the first base of the
+grade, built with the 1.3 RTL (run r17), ``kp_valid`` into the front gate's
+enable was the worst sign-off path, at +49.3 ps. In the release build (run
+r18) the loader's gate enables start at its own registers and keep more
+than +120 ps. The cost is that the front gate opens in every cycle in which
+the front entry is empty, which includes the idle cycles of the match
+phase. Its power is given with the figures of Section 17.10.
+
+The worst path of each pipeline stage and interface at SS, on the extracted
+wires of the routed ECO, is given for release 1.3 at 0.9375 ns and for the
+grade at 0.8333 ns (run r18) in the following table (``make
+grade1200-classes``, and the same report on the routed 1.3 database). The
+registers of each stage are the same in both.
+
+========================================  ===============  ===============
+Stage or interface (capturing registers)  1.3 at 0.9375    2.0 at 0.8333
+========================================  ===============  ===============
+Gate, squares (``xx``, ``xy``, ``yy``)    +37.1            +53.5
+Gate, partial products (``?_low``)        +33.0            +40.7
+Gate, partial products (``?_high``)       +29.5            +46.3
+Gate, terms (``?_term``)                  +24.8            +44.8
+Gate, test (``pass``)                     +144.9           +71.4
+Array, squares (``square``)               +125.4           +88.6
+Array, magnitudes (``magnitude``)         +52.2            +73.1
+Array, sums of four (``sum3``)            +51.0            +51.4
+Array, sums of lanes (``sum4``)           +54.7            +73.1
+Array, distances (``dist_value``)         +73.0            +65.0
+Tracker, ratio test (``result_pass``)     +57.7            +59.5
+Final pass, SRAM read into ``head``       +95.4            +119.1
+Fetch, bank read (``row``)                +198.5           +174.3
+Keypoint inputs                           +27.5            +44.6
+Result ready input                        +104.0           +72.2
+Result outputs                            +129.8           +95.1
+Chain inputs from the west                +324.0           +214.7
+========================================  ===============  ===============
+
+The trial of run r14 proposed four changes. Each was weighed against these
+reports and the design review, and none was made, for the reasons in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - Proposal of run r14
+     - Estimate
+     - Finding
+   * - Squares of the array added in pairs in their own stage
+     - +25 ps
+     - The sums of four keep +51.4 ps in run r18, so no report calls for it.
+   * - Low and high products added in the term stage
+     - +30 ps
+     - The add is already in the term stage, and the worst gate stage is the
+       partial-product stage (design review, row 51).
+   * - Load enable in place of the keypoint front gate
+     - +60 ps
+     - It puts 257 loads on ``kp_valid``, and the estimate counts only the
+       gate's early clock (design review, row 50). The gates stay, with
+       ``kp_valid`` taken off their enables.
+   * - Copies of the phase decode beside the SRAMs
+     - +30 ps
+     - The SRAM inputs keep +132.4 ps or more in run r18.
+
+17.3 Keypoint inputs
+--------------------
+
+A keypoint input has 290 ps inside the block at SS, after its 515 ps budget
+from the mean clock arrival, the uncertainty and the setup time of its
+register. At FF the same inputs need hold cells, because they may change at
+the mean clock arrival and the loader's beat registers hang on the leaves
+of its clock gates, which can arrive after the mean at FF. The kit's hold
+cells are about 2.5 times slower at SS than at FF, so the hold delay of the
+inputs takes a large part of their setup budget. In run r16 the 31 ends
+within 40 ps at SS were all ``kp_data`` into ``u_loader.front_beat``, with
++8.7 ps after routing, and the worst held about 190 ps of hold cells at SS.
+
+Global routes foretold those hold cells about 20 ps faster than extraction
+found them, because a hold cell's delay follows its load closely. The
+routed ECO therefore repairs setup once more on the extracted wires before
+it repairs hold. The class depends on where the tree puts the loader's
+leaves, which moves with small changes of the layout: builds that differed
+only in the decap reserve gave the keypoint inputs between +7.9 and
++44.6 ps (run r18). Its sign-off timing is therefore judged on each build.
+
+17.4 Threshold voltages
+-----------------------
+
+The cells are LVT, with SLVT where the repair needs the speed and RVT for
+the hold cells, as in Section 10. The repair's wider setup aim raises the
+SLVT share from 6.1% of the cells in release 1.3 to 13.1% in run r18,
+against the limit of 32%. The leakage at TT is given with the figures of
+Section 17.10.
+
+17.5 Floorplan
+--------------
+
+The grade keeps the floorplan of release 1.3 (Section 8): the outline, the
+pin places and layers, the macro places and orientations, the channels and
+the power grid. Its abstract is written from the final DEF, as that of 1.3
+was, so that it lists the supply pins first, and ``tests/lef_compare.py``
+holds it to ``views/1.3`` in its pins, layers, shapes, pin order and
+outline (``make grade1200-lef-compare``).
+
+17.6 Spare cells
+----------------
+
+The spare plan of Section 15.2 is derived again for the grade's period. A
+spare gate put into a path adds about 1.73 d + 0.0102 d^2 ps at SS for d um
+of reach, and the rule holds that under 8% of the period, 66.7 ps, which
+gives 32.3 um for every combinational type, the clock gate and the tie
+cells. A spare flip-flop adds one way to the path into it and one to the
+path out, each in its own cycle, so its reach is 64.6 um. As Section 16.5
+asks, every logic gate and register must stay within reach of a spare of
+each type with any one spare taken out.
+
+The stage (``flow/grade1200/spares.tcl``) runs on the grade's own placement
+before the tree. It puts a cluster of the mix of Section 15.2 on each grid
+cell of a 10 by 5 grid that holds at least 10 logic gates or registers, at
+the centre of that logic, legalizes them, and runs the coverage check with
+each spare taken out in turn (``tests/spare_coverage.py``). A cluster whose
+removal leaves cells out of reach gets a second gate of each combinational
+type and a second clock gate, and an area that no cluster reaches gets a
+cluster of its own. The check then runs again, and the stage ends when it
+passes. Every tie cell drives at most 13 inputs, so a doubled cluster holds
+five ties.
+
+The spare flip-flops take the clock net and scan enable of their nearest
+flip-flop that no clock gate drives, and are spliced into its chain right
+after it, or before the scan-out buffer where that flip-flop ends its chain.
+Because the tree is built after them, they are balanced like any other
+flip-flop. Two more serve ``hclk`` in chain 15. The clusters of run r18 are
+given in the following table.
+
+======================================  =======
+Figure                                  Run r18
+======================================  =======
+Clusters on the grid                    28
+Clusters added                          2
+Clusters doubled                        24
+Gates of each combinational type        54
+Clock gates                             54
+Spare flip-flops, both clocks           62
+Tie cells, at most 13 inputs each       139
+Spare cells in all                      903
+Worst distance to a gate type (um)      30.6
+Worst distance to a spare flop (um)     56.0
+======================================  =======
+
+``make grade1200-spare-checks`` runs the coverage check with each spare
+taken out and the tie count on the stage's own layout, and runs it once
+more on a copy without cluster ``spare_4_2``, which must fail.
+
+17.7 Decoupling capacitance
+---------------------------
+
+The decap follows the charge rule of Section 15.3 at 1.2 GHz, with the SRAM
+power scaled to the clock. The tiles that hold 95% of the charge of a
+cycle, 146 of 219, get decap in their free sites. Because the tree and the
+repair still place cells after this stage, each tile keeps free 1.5 times
+the area by which the tree and the repair grew its cells in a build of the
+1.3 RTL at the grade's period (``flow/grade1200/spare_growth.txt``, written
+by ``flow/grade1200/spare_reserve.py`` from the routes of run r16), plus
+6 um2, in pieces no narrower than the tree's widest leaf buffer. No decap
+stands within 4 um of an SRAM clock pin. The decap cells are fixed, so that
+the legalization after the trunk buffers cannot move them across the core.
+
+A reserve of 30% of each gap gave 81.4 pF, and a floor of 3 um2 gave
+116.2 pF but took 10 to 20 ps from every class of path, because the repair
+found too little room beside the gate and array logic. Run r18 places
+29,587 decap cells, 6,475.8 um2 and 105.0 pF at TT, against 117.2 pF in
+release 1.3, with 0.44 uW of leakage.
+
+17.8 Clock tree
+---------------
+
+The tree is built as in Section 9, with the plan's targets of at most
+300 ps of insertion and 60 ps of skew at SS, against the specification's
+350 and 80 ps, measured over every register and SRAM clock pin. In run r18
+the ``clk`` insertion at SS reads 236.1 to 270.6 ps (34.5 ps of skew), the
+latest pins being those of the SRAMs, and the ``hclk`` insertion 67.4 to
+69.5 ps.
+
+17.9 Verification
+-----------------
+
+The grade is judged by the testbench that judged release 1.3, run at
+0.8333 ns by the grade's sign-off configuration on its RTL and netlists.
+The other checks of the grade are these:
+
+- a lockstep run (``make grade1200-lockstep``) drives the 1.3 RTL and the
+  grade's RTL with the stimuli of every bench run and compares every output
+  but the scan outputs at both edges of both clocks, and ``make
+  grade1200-lockstep-bad`` shows it failing on a copy with ``res_valid``
+  one cycle late and on one with a result stage moved,
+- eleven mutants of the changed lines (``make grade1200-mutants``), of which
+  nine are caught and two are argued equivalent in ``signoff/pending``,
+- the four-state check with ``kp_data`` unknown while ``kp_valid`` is low
+  and ``kp_valid`` toggling in every cycle (``make xcheck``),
+- the proofs of the placed and of the routed netlist against the grade's
+  RTL, and the scan shift simulation through every chain of the routed
+  netlist.
+
+17.10 Figures
+-------------
+
+The figures of the release build (run r18) are given against the targets in
+the following table. Power and drop rest on the abstract SRAM models and
+the grade's SRAM power, and are estimates.
+
+=====================================  ===============================  ==============================
+Target                                 Limit                            Release 2.0
+=====================================  ===============================  ==============================
+Setup at SS, 5% OCV, 28 ps             0 ps, both modes                 +48.1 ps func, +215.4 ps shift
+Hold at SS and FF                      0 ps, 7 ps at FF in the flow     +21.9 and +6.2 ps (flow +6.4)
+Clock insertion and skew at SS         350 ps and 80 ps                 270.6 ps and 34.5 ps
+Static drop per rail                   3%                               2.59% (VSS), 2.38% (VDD)
+SLVT share of cells                    32%                              13.1%
+Placed cells, spares and decap apart   about 48,000 planned             35,141, with 903 spares
+Lane-cycles a candidate                66                               65.82
+Power at TT, workload                  none                             59.16 mW, 1.13 mW leakage
+DRC and LVS                            clean                            clean
+=====================================  ===============================  ==============================
