@@ -6,9 +6,63 @@ localization processor, hardened as one flat ASAP7 macro (`mantella_fmu`) at
 camera, abutted west to east on the landmark chain. Each frame the macro loads
 up to 512 keypoints, gates up to 256 landmarks by a Mahalanobis test over the
 grid cells under each gate, forms exact squared L2 distances on a 32-lane
-array, applies the ratio test and sends only mutual-nearest pairs.
+array, applies the ratio test and sends only mutual-nearest pairs. Release
+2.0 is its 1.2 GHz grade, a drop-in for the same array.
 
-![Routed design of release 1.3, used spares in red, their new wires in blue, free spares in orange and decap in green](runs/images/r13_metal.png)
+![Routed design of release 2.0, spare cells in red, decap in green, SRAMs in blue](runs/images/r18_grade_release.png)
+
+## Release 2.0
+
+Release 2.0 runs the core clock at 1.2 GHz (0.8333 ns, one eighth of the
+LPDDR5X-9600 data rate) with the function, register map and port behaviour
+of release 1.3, and takes the place of a 1.3 instance in the same
+four-instance array: its LEF has exactly the pins, layers, shapes, pin order
+and outline of `views/1.3` (`make grade1200-lef-compare`). Inside the
+outline it is a new base, built by `make grade1200` under
+`build/grade1200/flow` (specification, Section 17):
+
+- One RTL change, in `eco/grade1200/rtl.patch`: the keypoint loader's two
+  clock gates open on the valid flags alone, which takes `kp_valid`, the
+  input with the least room, off both gate enables. No register moves, and
+  a lockstep run against the 1.3 RTL for every bench run shows every port
+  equal in every cycle of both clocks (`make grade1200-lockstep`; it fails,
+  as it must, on a copy with `res_valid` a cycle late and on one with a
+  result stage moved). Of the 11 mutants of the changed lines, 9 are
+  caught and 2 are argued equivalent in `signoff/pending`.
+- Synthesis and repair at 0.8333 ns with `constraints/grade1200`, repair
+  aims of 30 ps of setup and 8 ps of hold, and a routed ECO that repairs
+  setup on the extracted wires before hold (run r16).
+- 903 spare cells placed before the tree on the grade's own placement, with
+  the reach derived again for 833.3 ps (32.3 um, 64.6 um for flip-flops)
+  and every cell in reach with any one spare taken out, and 105.0 pF of
+  decap placed before the tree, with room kept for the tree and the repair
+  by each tile's measured growth (runs r17 and r18).
+
+The release build (run r18) ends in **SIGNOFF PASS** at 0.8333 ns in both
+modes at SS, TT and FF: setup +48.1 ps at SS, hold +21.9 ps at SS and
++6.2 ps at FF, `clk` insertion 236.1 to 270.6 ps with 34.5 ps of skew,
+static drop 2.59% and power 59.16 mW at TT (both estimates on the abstract
+SRAM models), SLVT 13.1%, 36,044 placed cells with the 903 spares, and
+65.82 lane-cycles a candidate. The released LEF and Liberty models of both
+modes at SS, TT and FF are committed under `views/2.0`.
+
+Open or weaker than planned in release 2.0, none of which fails a check:
+
+- The keypoint input class moves with the tree from build to build (+7.9 to
+  +44.6 ps at SS in the flow for builds that differed only in the decap
+  reserve); each build is judged by its own sign-off.
+- The decap holds 105.0 pF, below the 117.2 pF of release 1.3, because a
+  denser reserve took 10 to 20 ps from every class of path (run r18).
+- Hold at FF reads +6.4 ps in the flow against the ECO's aim of 9 ps, and
+  +6.2 ps at sign-off.
+- The power cost of the front gate opening in idle cycles was not measured
+  apart from the layout's other differences.
+- No run toggles `kp_valid` in every cycle with the bench's own checks;
+  the four-state check does so with unknown `kp_data` between beats
+  (design review, row 50). No run sends landmarks of slots 0 and 1 back to
+  back with a keypoint near the threshold (row 51); the gate's stages are
+  unchanged.
+- The three surviving sign-off mutants of release 1.0 stand, as in 1.3.
 
 ## Release 1.3
 
@@ -68,19 +122,6 @@ Open or weaker than planned in release 1.3, none of which fails a check:
 - The read data of bit 8 goes to cluster 6_4 and back, which makes it the
   worst shift-mode path (+252.2 ps against +275.7 ps in 1.2).
 - The decap, `hclk` spread and drop analysis notes of release 1.2 stand.
-
-## 1.2 GHz grade
-
-A second speed grade is planned with the function, ports, pins and outline
-of release 1.3 and the core clock at 1.2 GHz (0.8333 ns). Its locked limits
-are `signoff/mantella_fmu_1200.limits.toml`, its sign-off configuration is
-`signoff/mantella_fmu_1200.toml`, and its constraints are in
-`constraints/grade1200`. Nothing of the grade is built or signed off yet. A
-trial of the 1.3 RTL at 0.8333 ns (`make grade1200-trial`, record r14)
-kept +19.2 ps at SS on global routes, against +26.5 ps for the same stages
-at 0.9375 ns, with 116 ends within 50 ps against 32 and hold not yet
-repaired. Its early sign-off run passed, and its power and static drop are
-estimated at 58 mW and 2.71%.
 
 ## Release 1.2
 
@@ -212,28 +253,28 @@ the 53% for which the outline was sized.
 ## Targets
 
 The following table compares the specification's targets with the measured
-results of release 1.3 (run r13), release 1.2 (run r12), release 1.1 (run
+results of release 2.0 at its own clock (run r18), release 1.3 (run r13), release 1.2 (run r12), release 1.1 (run
 r11) and release 1.0 (run r10); see [runs/runs.rst](runs/runs.rst). Figures at the SRAM pins
 rest on abstract models with a typical view only and are estimates.
 
-| Target | Specification | Release 1.3 (r13) | Release 1.2 (r12) | Release 1.1 (r11) | Release 1.0 (r10) |
-|---|---|---|---|---|---|
-| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +31.9 ps, sign-off STA | +31.1 ps, sign-off STA | +31.5 ps | +30.3 ps |
-| Hold | at SS and FF | +18.2 ps at SS, +3.31 ps at FF | +18.6 ps at SS, +3.52 ps at FF | +18.6 ps, +3.56 ps | +18.7 ps, +3.80 ps |
-| Scan shift mode | 100 MHz | setup +252.2 ps, hold as functional | setup +275.7 ps, hold as functional | setup +274.8 ps | setup +325.9 ps |
-| Clock insertion and skew | at most 350 ps and 80 ps at SS | 221.6 to 261.7 ps, 40.0 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps | 219.3 to 260.7 ps, 41.4 ps |
-| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **35,636**, those of 1.2, 10 spares now in use (30,162 in the 1.3 synthesis, the equivalence reference) | **35,636** routed with 561 spares, decap apart (30,572 synthesized) | 35,068 (30,572) | 34,819 (29,990) |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 | 65.82 (sustained workload) | 65.82 | 65.82 |
-| Outline | 2:1 at 53% utilization, fixed at RTL freeze | 52.1%, that of 1.2 | 279.18 x 139.59 um (38,970.7 um2), 52.1% routed without decap | 51.9% | 51.8% |
-| SLVT share | at most 32% of cells | 6.1% | 6.1% | 6.2% | 6.2% |
-| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.36% (estimate) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% | 2.36% |
-| DRC and LVS | clean | clean | clean, SRAM cells as placeholders | clean | clean |
-| Power | workload at TT | 50.7 mW (estimate) | 50.7 mW (estimate, SRAM power assumed) | 50.6 mW | 50.5 mW |
-| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
-| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.72 ps, from the 1.3 database | within 0.72 ps, functional and shift models, from the 1.2 database | within 0.72 ps | within 0.72 ps |
-| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +348 ps, hold +135 / +64 ps | setup +349 ps, hold +134 / +64 ps | setup +350 ps, hold +134 / +64 ps | same |
-| ECO of the release | no cell of the release below moved; added, removed and rerouted within twice the estimate | metal only: 0 added, removed, moved or resized; 27 nets rerouted (bound 54) | 0 moved; 568 added (bound 1,150), 0 removed (0), 432 nets rerouted (732) | 0 moved; 303 added (536), 54 removed (92), 625 nets (1,072) | n/a |
-| Sign-off | SIGNOFF PASS | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
+| Target | Specification | Release 2.0 (r18) | Release 1.3 (r13) | Release 1.2 (r12) | Release 1.1 (r11) | Release 1.0 (r10) |
+|---|---| --- |---|---|---|---|
+| Core clock | 1.0667 GHz (937.5 ps), setup at SS with 5% OCV and 28 ps uncertainty | +48.1 ps at 1.2 GHz (833.3 ps), sign-off STA | +31.9 ps, sign-off STA | +31.1 ps, sign-off STA | +31.5 ps | +30.3 ps |
+| Hold | at SS and FF | +21.9 ps at SS, +6.2 ps at FF | +18.2 ps at SS, +3.31 ps at FF | +18.6 ps at SS, +3.52 ps at FF | +18.6 ps, +3.56 ps | +18.7 ps, +3.80 ps |
+| Scan shift mode | 100 MHz | setup +215.4 ps, hold as functional | setup +252.2 ps, hold as functional | setup +275.7 ps, hold as functional | setup +274.8 ps | setup +325.9 ps |
+| Clock insertion and skew | at most 350 ps and 80 ps at SS | 236.1 to 270.6 ps, 34.5 ps, registers and SRAM pins | 221.6 to 261.7 ps, 40.0 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps, registers and SRAM pins | 219.7 to 261.1 ps, 41.4 ps | 219.3 to 260.7 ps, 41.4 ps |
+| Placed cells | about 48,000 first estimate, corrected to the measured count (L = 32 is the largest lane count, and nothing is added) | **36,044** routed with 903 spares, decap apart (30,446 synthesized) | **35,636**, those of 1.2, 10 spares now in use (30,162 in the 1.3 synthesis, the equivalence reference) | **35,636** routed with 561 spares, decap apart (30,572 synthesized) | 35,068 (30,572) | 34,819 (29,990) |
+| Throughput | at most 66 lane-cycles a candidate | 65.82 at 0.8333 ns | 65.82 | 65.82 (sustained workload) | 65.82 | 65.82 |
+| Outline | 2:1 at 53% utilization, fixed at RTL freeze | that of 1.3, 279.18 x 139.59 um | 52.1%, that of 1.2 | 279.18 x 139.59 um (38,970.7 um2), 52.1% routed without decap | 51.9% | 51.8% |
+| SLVT share | at most 32% of cells | 13.1% | 6.1% | 6.1% | 6.2% | 6.2% |
+| Static IR drop | 3% per rail, the macro's share (specification, Section 10) | 2.59% with the grade's SRAM power (estimate) | 2.36% (estimate) | 2.36%, fed at a 40 um bump array (estimate) | 2.36% | 2.36% |
+| DRC and LVS | clean | clean | clean | clean, SRAM cells as placeholders | clean | clean |
+| Power | workload at TT | 59.2 mW (estimate) | 50.7 mW (estimate) | 50.7 mW (estimate, SRAM power assumed) | 50.6 mW | 50.5 mW |
+| Chain pin twins | every chain pin matches its twin | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched | 133 pairs, 0 mismatched |
+| Liberty models within 10 ps of STA | every port path at SS, TT and FF | within 0.49 ps, from the 2.0 database | within 0.72 ps, from the 1.3 database | within 0.72 ps, functional and shift models, from the 1.2 database | within 0.72 ps | within 0.72 ps |
+| Chain paths between abutted instances | setup at SS, hold at SS and FF, with the models | setup +338 ps, hold +154 / +78 ps, at 0.8333 ns | setup +348 ps, hold +135 / +64 ps | setup +349 ps, hold +134 / +64 ps | setup +350 ps, hold +134 / +64 ps | same |
+| ECO of the release | no cell of the release below moved; added, removed and rerouted within twice the estimate | new base; its routed ECO adds 62 hold cells and reroutes 122 nets | metal only: 0 added, removed, moved or resized; 27 nets rerouted (bound 54) | 0 moved; 568 added (bound 1,150), 0 removed (0), 432 nets rerouted (732) | 0 moved; 303 added (536), 54 removed (92), 625 nets (1,072) | n/a |
+| Sign-off | SIGNOFF PASS | **SIGNOFF PASS** at 0.8333 ns | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars | **SIGNOFF PASS**, also with the release bars |
 
 ## Use
 
@@ -241,48 +282,49 @@ The project needs the installed sign-off command `signoff` and the tools
 listed in [tools/README.rst](tools/README.rst), which also says which tool
 runs each step. `make ci` is the test command. It runs the model tests, the
 check that the case files match their generator, the sign-off command's
-function checks (lock, design, bench, mutants and coverage), the flow through
-global placement with the equivalence check, the floorplan check, the
-four-state reset check, the scan shift check, the chain twin check on two
-abutted copies of the LEF, and the early sign-off run on the placed DEF.
-`make all` runs the flow alone, and `make bench` the testbench in Verilator.
+function checks of releases 1.0 and 1.1 (lock, design, bench, mutants and
+coverage), the lock, design and bench checks of 1.3, and for release 2.0 its
+sources, its function checks at 0.8333 ns (lock, design, bench, mutants and
+coverage), the lockstep run against the 1.3 RTL, the LEF comparison's
+tests, the grade's flow through placement with its equivalence check, its
+spare checks and its early sign-off run. It also runs the flow of 1.0
+through global placement with the equivalence check, the floorplan check,
+the four-state check, the scan shift check, the chain twin check and the
+early sign-off run on the placed DEF, and the lock and design checks of
+1.2 with the tests of the spare coverage script. `make all` runs the flow
+alone, and `make bench` the testbench in Verilator.
+
 `make signoff` rebuilds release 1.0 from the RTL to GDS with its ECO, then
-release 1.1 (the patched sources, `make eco1-sources`, and the ECO stage on
-the 1.0 database, `make eco1`), release 1.2 (`make base2` on the 1.1
-database) and release 1.3 (the patched sources, `make metal3-sources`, and
-the metal-only stage `make metal3` on the 1.2 database). On the 1.3 build it
-runs the two-step equivalence check and its fault run
-(`make metal3-equivalence metal3-equivalence-fault`), the spare coverage
-check with the used spares counted as logic (`make metal3-coverage`), the
-hand-off and released views (`make metal3-handoff metal3-views`), the
-project's own checks and models, the whole sign-off run of
-`signoff/mantella_fmu_metal3.toml`, which passes only on SIGNOFF PASS, and
-the hold, chain and exit-criteria reports. `make signoff-all` does the same
-and also runs the checks, sign-off and exit criteria of releases 1.0, 1.1
-and 1.2 with their own configurations, as a release does; it took 76
-minutes on a clean checkout (r13). It also runs the testbenches of 1.0,
-1.1 and 1.3 at 0.9375, 0.8333 and 1.25 ns (`tests/bench_periods.py`). Both
-run outside CI, as does `make metal3-mutants` (the 18 mutants of the 1.3
-changed lines, about 24 minutes). `make metal3-release-views` copies the released views of 1.3 into
-`views/1.3`, and `make release-views` those of 1.2 into `views/1.2`.
-`make ci` also runs the function checks of releases 1.1 and 1.3 (the
-patched model tests, bench, mutants and coverage), the lock and design
-checks of the 1.2 configuration and the tests of the spare coverage script,
-the 1.3 testbench at 0.8333 ns, and the lock and design checks of the
-1.2 GHz grade's configuration. `make grade1200-trial` and `make
+release 1.1 (`make eco1-sources`, `make eco1` on the 1.0 database), release
+1.2 (`make base2` on the 1.1 database), release 1.3 (`make metal3-sources`,
+`make metal3` on the 1.2 database) and release 2.0 (`make grade1200-sources`
+and `make grade1200`, the flow's own stages on the grade's sources). On the
+2.0 build it runs the equivalence check of the routed netlist, the worst
+paths by class, the spare checks, the views and their LEF comparison with
+1.3, the lockstep run and its two bad copies, the 11 mutants of the changed
+lines (`make grade1200-mutants`), the project's own checks and models, the
+whole sign-off run of `signoff/mantella_fmu_1200.toml`, which passes only on
+SIGNOFF PASS, and the hold, chain and exit-criteria reports. `make
+signoff-all` does the same and also runs the checks, sign-off and exit
+criteria of releases 1.0, 1.1, 1.2 and 1.3 with their own configurations,
+and the testbenches of 1.0, 1.1 and 1.3 at 0.9375, 0.8333 and 1.25 ns
+(`tests/bench_periods.py`). Both run outside CI, as does `make
+metal3-mutants`. `make grade1200-release-views`, `make
+metal3-release-views` and `make release-views` copy the released views of
+2.0, 1.3 and 1.2 into `views/`. `make grade1200-trial` and `make
 grade1200-estimate` repeat the trial of record r14.
 
 | Folder | Contents |
 |---|---|
 | `doc/` | specification, interface, integration notes, design review |
 | `rtl/` | SystemVerilog of the macro, as frozen at release 1.0 |
-| `eco/` | patches of release 1.1 to the RTL, model, testbench and cases; `eco/metal3/` those of release 1.3 and its changed-line mutants |
+| `eco/` | patches of release 1.1 to the RTL, model, testbench and cases; `eco/metal3/` those of release 1.3, `eco/grade1200/` those of release 2.0, each with its changed-line mutants |
 | `tb/` | testbench and simulation models of the macros and the clock gate |
 | `model/` | bit-exact reference model |
-| `tests/` | model tests, case generator and generated case files |
+| `tests/` | model tests, case generator and generated case files, the project's own checks, and `tests/lockstep/`, the lockstep run of 2.0 against 1.3 |
 | `constraints/` | SDC of the functional and scan shift modes; `constraints/grade1200/` those of the 1.2 GHz grade |
-| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2; `flow/metal3/` the metal-only change of release 1.3; `flow/grade1200/` the trial of the 1.2 GHz grade |
+| `flow/` | floorplan, pin, power grid, placement and scan scripts; `flow/eco1/` the ECO of release 1.1; `flow/base2/` the base-layer change of release 1.2; `flow/metal3/` the metal-only change of release 1.3; `flow/grade1200/` release 2.0, the 1.2 GHz grade, and its trial |
 | `tools/` | tool commands, synthesis script and tool notes |
 | `signoff/` | sign-off configurations of each release, locked limits and open items |
-| `views/` | released LEF and Liberty models of releases 1.2 and 1.3 |
+| `views/` | released LEF and Liberty models of releases 1.2, 1.3 and 2.0 |
 | `runs/` | run table and run records |
