@@ -138,7 +138,7 @@ measured apart.
 ===================
 
 - The run with the release bars and the whole ``make signoff-all`` on a
-  clean checkout are run r19.
+  clean checkout are recorded in run r19.
 - The grade's hold at FF ends at +6.4 ps in the flow, under the ECO's aim
   of 9 ps, on an array path of the ECO's incremental reroute; sign-off
   reads +6.2 ps.

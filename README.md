@@ -44,7 +44,13 @@ modes at SS, TT and FF: setup +48.1 ps at SS, hold +21.9 ps at SS and
 static drop 2.59% and power 59.16 mW at TT (both estimates on the abstract
 SRAM models), SLVT 13.1%, 36,044 placed cells with the 903 spares, and
 65.82 lane-cycles a candidate. The released LEF and Liberty models of both
-modes at SS, TT and FF are committed under `views/2.0`.
+modes at SS, TT and FF are committed under `views/2.0`. The run with the
+release bars also ends in SIGNOFF PASS. One `make signoff-all` on a clean
+checkout of commit `654305f` (run r19) built 1.0, 1.1, 1.2, 1.3 and 2.0 and
+gave **SIGNOFF PASS** for all five, with 23 of 23 exit criteria each and the
+2.0 layout identical to that of r18; its last step, the testbenches at three
+periods, failed on a full disk and passed when run again (9 of 9). The
+design is signed off at release 2.0 at 0.8333 ns (records r18 and r19).
 
 Open or weaker than planned in release 2.0, none of which fails a check:
 
@@ -312,7 +318,8 @@ and the testbenches of 1.0, 1.1 and 1.3 at 0.9375, 0.8333 and 1.25 ns
 metal3-mutants`. `make grade1200-release-views`, `make
 metal3-release-views` and `make release-views` copy the released views of
 2.0, 1.3 and 1.2 into `views/`. `make grade1200-trial` and `make
-grade1200-estimate` repeat the trial of record r14.
+grade1200-estimate` repeat the trial of record r14. A `make signoff-all`
+of the five releases needs about 25 GB of build space.
 
 | Folder | Contents |
 |---|---|
