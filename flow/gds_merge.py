@@ -22,6 +22,10 @@ def main():
     parser.add_argument("--macro-cells", choices=["abstract", "empty"], default="abstract",
                         help="what the GDS holds for a cell without a layout in the kit: "
                              "its LEF abstract, or nothing (an empty placeholder)")
+    parser.add_argument("--no-timestamps", action="store_true",
+                        default=os.environ.get("GDS_NO_TIMESTAMPS") == "1",
+                        help="write every library and cell date as zero, so that two writes of one "
+                             "layout are byte-identical (also GDS_NO_TIMESTAMPS=1)")
     args = parser.parse_args()
 
     # layout from DEF
@@ -75,8 +79,17 @@ def main():
         kept = "kept as abstract" if args.macro_cells == "abstract" else "empty placeholder"
         print(f"{kept}: {name} ({placed.get(name, 0)} placed)")
 
-    layout.write(args.out)
-    print(f"wrote {args.out}")
+    # KLayout stamps BGNLIB and every BGNSTR with the time of writing, which
+    # is the only difference between two writes of one layout.
+    if args.no_timestamps:
+        save_options = db.SaveLayoutOptions()
+        save_options.format = "GDS2"
+        save_options.gds2_write_timestamps = False
+        layout.write(args.out, save_options)
+        print(f"wrote {args.out} with zero dates")
+    else:
+        layout.write(args.out)
+        print(f"wrote {args.out}")
 
 
 if __name__ == "__main__":
