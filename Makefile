@@ -370,4 +370,5 @@ include flow/grade1200/grade1200.mk
 include flow/grade1200/spares.mk
 include flow/compact/compact.mk
 include flow/compact/bumps.mk
+include flow/lowpower/lowpower.mk
 include tests/lockstep/lockstep.mk
