@@ -140,7 +140,8 @@ CTS_DIR   = $(BUILD)/cts
 CTS_DB    = $(CTS_DIR)/4_cts.odb
 CTS_DEF   = $(CTS_DIR)/4_cts.def
 CTS_STAMP = $(CTS_DIR)/inputs.sha256
-CTS_FILES = tools/stage.tcl flow/cts.tcl flow/clock_trunk.tcl flow/scan_reorder.tcl flow/views.tcl flow/timing.tcl \
+CTS_SCRIPT ?= flow/cts.tcl
+CTS_FILES = tools/stage.tcl $(CTS_SCRIPT) flow/clock_trunk.tcl flow/scan_reorder.tcl flow/views.tcl flow/timing.tcl \
             $(SDC_DIR)/shift.sdc
 CTS_VARS  = $(LAYOUT_VERSION) $(CTS_CORNERS) $(CTS_MAX_SKEW) $(CTS_BUFFERS) $(CTS_ROOT_BUFFER) $(CTS_TRUNK_BUFFER) \
             $(SRAM_CLOCK_BUFFER) $(SRAM_CLOCK_LEVELS) $(SRAM_CLOCK_REACH) $(SRAM_CLOCK_DELAY) $(SETUP_MARGIN) $(HOLD_MARGIN) $(HOLD_OPTIONS) $(HOLD_BUFFERS) $(DONT_USE) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER)
@@ -155,7 +156,7 @@ $(CTS_STAMP): $(CTS_INPUT_DB) FORCE
 
 $(CTS_DB): $(CTS_STAMP) $(FAST_MACRO_LIBS)
 	$(call run,$(CTS_DIR)/cts.log,env STAGE_DIR=$(CTS_DIR) INPUT_DB=$(CTS_INPUT_DB) CORNERS="$(CTS_CORNERS)" \
-	    $(call layout,flow/cts.tcl))
+	    $(call layout,$(CTS_SCRIPT)))
 	$(call timing,$@,$(CTS_DIR),placement)
 	$(PYTHON) flow/cell_report.py --def $(CTS_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
 	    --slvt-max $(SLVT_MAX_PCT) | tee $(CTS_DIR)/cell_report.txt
@@ -371,4 +372,5 @@ include flow/grade1200/spares.mk
 include flow/compact/compact.mk
 include flow/compact/bumps.mk
 include flow/lowpower/lowpower.mk
+include flow/lowpower/eco_hold_check.mk
 include tests/lockstep/lockstep.mk

@@ -1,6 +1,37 @@
 Release 3.1 register clock gates, RTL change
 Applied by make to a copy of the 2.0 sources; the 2.0 sources stay as released.
 
+diff -ruN a/rtl/fmu_chain.sv b/rtl/fmu_chain.sv
+--- a/rtl/fmu_chain.sv
++++ b/rtl/fmu_chain.sv
+@@ -7,6 +7,7 @@
+     input  logic         clk,
+     input  logic         rst_n,
+     input  logic         test_enable,
++    input  logic         scan_enable,
+ 
+     // configuration
+     input  logic         cfg_enable,
+@@ -81,7 +82,18 @@
+         end
+     end
+ 
+-    always_ff @(posedge clk) begin
++    // A beat is taken only with its valid, since nothing reads the register
++    // without it.
++    logic west_clock;
++
++    fmu_clock_gate u_west_gate (
++        .clk         (clk),
++        .enable      (chain_w_valid),
++        .test_enable (scan_enable),
++        .gclk        (west_clock)
++    );
++
++    always_ff @(posedge west_clock) begin
+         west_beat <= {chain_w_dest, chain_w_last, chain_w_data};
+     end
+ 
 diff -ruN a/rtl/fmu_ctrl.sv b/rtl/fmu_ctrl.sv
 --- a/rtl/fmu_ctrl.sv
 +++ b/rtl/fmu_ctrl.sv
@@ -855,6 +886,22 @@ diff -ruN a/rtl/fmu_gate.sv b/rtl/fmu_gate.sv
      end
  
      // ========================================================================
+diff -ruN a/rtl/fmu_kp_loader.sv b/rtl/fmu_kp_loader.sv
+--- a/rtl/fmu_kp_loader.sv
++++ b/rtl/fmu_kp_loader.sv
+@@ -201,8 +201,10 @@
+     // The clock gates open for every cycle in which an entry may be written,
+     // and the valid flags above say whether a beat was taken. This keeps
+     // kp_valid, the latest input, off the gate enables. An entry written
+-    // without a beat stays invalid, and a held entry is never opened.
+-    assign front_open = !front_valid || consume;
++    // without a beat stays invalid, and a held entry is never opened. A beat
++    // can reach the front entry only from the back entry or while the
++    // registered ready is high, so the front gate stays shut otherwise.
++    assign front_open = (!front_valid || consume) && (kp_ready || back_valid);
+     assign back_open  = front_valid && !consume && !back_valid;
+ 
+     always_ff @(posedge clk) begin
 diff -ruN a/rtl/fmu_tracker.sv b/rtl/fmu_tracker.sv
 --- a/rtl/fmu_tracker.sv
 +++ b/rtl/fmu_tracker.sv
@@ -1049,7 +1096,15 @@ diff -ruN a/rtl/mantella_fmu.sv b/rtl/mantella_fmu.sv
          .reg_req         (reg_req),
          .reg_addr        (reg_addr),
          .reg_write       (reg_write),
-@@ -452,6 +453,7 @@
+@@ -347,6 +348,7 @@
+         .clk            (clk),
+         .rst_n          (core_rst_n),
+         .test_enable    (test_enable),
++        .scan_enable    (scan_en),
+         .cfg_enable     (cfg_enable),
+         .cfg_instance   (cfg_instance),
+         .chain_w_data   (chain_w_data),
+@@ -452,6 +454,7 @@
      fmu_gate u_gate (
          .clk              (clk),
          .rst_n            (core_rst_n),
@@ -1057,7 +1112,7 @@ diff -ruN a/rtl/mantella_fmu.sv b/rtl/mantella_fmu.sv
          .cfg_sx           (cfg_sx),
          .cfg_sy           (cfg_sy),
          .cfg_gate_thr     (cfg_gate_thr),
-@@ -489,6 +491,7 @@
+@@ -489,6 +492,7 @@
      ) u_fetch (
          .clk              (clk),
          .rst_n            (core_rst_n),
@@ -1065,7 +1120,7 @@ diff -ruN a/rtl/mantella_fmu.sv b/rtl/mantella_fmu.sv
          .sv_valid         (sv_valid),
          .sv_ready         (sv_ready),
          .sv_kp            (sv_kp),
-@@ -527,6 +530,7 @@
+@@ -527,6 +531,7 @@
          .clk            (clk),
          .rst_n          (core_rst_n),
          .test_enable    (test_enable),
@@ -1073,7 +1128,7 @@ diff -ruN a/rtl/mantella_fmu.sv b/rtl/mantella_fmu.sv
          .q_we           (q_we),
          .q_slot         (q_slot),
          .q_beat         (q_beat),
-@@ -554,6 +558,7 @@
+@@ -554,6 +559,7 @@
      fmu_tracker u_tracker (
          .clk             (clk),
          .rst_n           (core_rst_n),
@@ -1081,7 +1136,7 @@ diff -ruN a/rtl/mantella_fmu.sv b/rtl/mantella_fmu.sv
          .cfg_ratio       (cfg_ratio),
          .cfg_reject_single (cfg_reject_single),
          .dist_valid      (dist_valid),
-@@ -583,6 +588,7 @@
+@@ -583,6 +589,7 @@
      fmu_final_pass u_final_pass (
          .clk             (clk),
          .rst_n           (core_rst_n),

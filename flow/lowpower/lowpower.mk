@@ -35,3 +35,134 @@ lowpower-sources: $(LOWPOWER_DESIGN)
 LOWPOWER_RTL = $(patsubst $(GRADE1200_SRC)/%,$(LOWPOWER_SRC)/%,$(GRADE1200_RTL))
 
 endif
+
+ifeq ($(BUILD),build/flow)
+
+# ---------------------------------------------------------------- release 3.1
+# The build keeps the floorplan, pins, grid, spare grid and settings of 3.0
+# and adds its own clock tree stage (gates moved to the centre of their
+# registers, power recovery after repair), power recovery after the routed
+# repair, and a hold pass at FF alone that ends with a check of setup, slew
+# and capacitance at SS. Its GDS is written without dates.
+LOWPOWER_FLOW  = $(LOWPOWER_DIR)/flow
+LOWPOWER_FINAL = $(LOWPOWER_FLOW)/final/$(DESIGN)
+
+LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER_FLOW) RTL_FILES="$(LOWPOWER_RTL)" \
+                SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc \
+                SDC_DIR=$(GRADE1200_SDC_DIR) VIEWS_SDC=$(GRADE1200_SDC_DIR)/views.sdc \
+                HANDOFF_LIMITS=signoff/$(DESIGN)_low_power.limits.toml SETUP_MARGIN=$(GRADE1200_SETUP_MARGIN) \
+                HOLD_MARGIN=$(GRADE1200_HOLD_MARGIN) CTS_SCRIPT=flow/lowpower/cts.tcl ECO_SCRIPT=flow/lowpower/eco.tcl \
+                ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN) ECO_HOLD_MARGIN=$(GRADE1200_ECO_HOLD_MARGIN) \
+                ECO_FAST_HOLD_SCRIPT=flow/lowpower/eco_hold.tcl ECO_FAST_HOLD_MARGIN=7 GDS_NO_TIMESTAMPS=1 \
+                ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl CHAIN_PERIOD=833.3 \
+                $(COMPACT_SETTINGS) $(COMPACT_SPARES)
+
+LOWPOWER_VIEW_TARGETS = synth floorplan place spares cts route finish eco equivalence picture check handoff liberty \
+                        model-check chain-check hold-budget chain-hops hold-offset
+
+.PHONY: lowpower $(addprefix lowpower-,$(LOWPOWER_VIEW_TARGETS))
+
+lowpower: $(LOWPOWER_DESIGN)
+	$(LOWPOWER_MAKE) eco equivalence picture check
+	$(MAKE) lowpower-flow-checks
+
+$(addprefix lowpower-,$(LOWPOWER_VIEW_TARGETS)): lowpower-%: $(LOWPOWER_DESIGN)
+	$(LOWPOWER_MAKE) $*
+
+# ---------------------------------------------------------------- utilization band
+# 3.0 placed its cells at 5,895 um2 from 4,882 um2 of synthesis. The 3.1
+# synthesis has 4,629 um2, so its placed cells come to about 5,641 um2, or
+# 63.65% with the macros (specification, Section 19.6). The band starts
+# half a point below that and keeps the upper edge of 3.0 for routability.
+LOWPOWER_BAND      = 63.1 68.5
+LOWPOWER_BAD_BAND  = 64.0 68.5
+LOWPOWER_BAND_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+
+define lowpower_band
+	$(PYTHON) flow/lowpower/check_band.py --def $(1) --plan $(LOWPOWER_FLOW)/floorplan/floorplan.json \
+	    --lefs $(LOWPOWER_BAND_LEFS) --band $(2) --stage $(3)
+endef
+
+lowpower-band-placed:
+	$(call lowpower_band,$(LOWPOWER_FLOW)/place/3_place.def,$(LOWPOWER_BAND),placed) \
+	    | tee $(LOWPOWER_FLOW)/place/check_band.txt
+
+# The band of 3.0 must fail the placed layout of 3.1, whose cells are
+# fewer (the failing case that gave 3.1 its own band), and a band above
+# the routed layout must fail that one.
+lowpower-band-bad:
+	@for entry in "$(LOWPOWER_FLOW)/place/3_place.def:$(LOWPOWER_BAD_BAND):placed" \
+	              "$(LOWPOWER_FINAL).def:68.6 70.0:routed"; do \
+	    IFS=: read layout band stage <<< "$$entry"; \
+	    test -f $$layout || { echo "no layout at $$layout"; exit 1; }; \
+	    if $(PYTHON) flow/lowpower/check_band.py --def $$layout --plan $(LOWPOWER_FLOW)/floorplan/floorplan.json \
+	        --lefs $(LOWPOWER_BAND_LEFS) --band $$band --stage $$stage; \
+	    then echo "$$layout passed the band $$band, which it must fail"; exit 1; \
+	    else echo "$$layout fails the band $$band, as it must"; fi; \
+	done
+
+# ---------------------------------------------------------------- flow checks
+# The routed layout held to its band, the pins to the straps, the ECO's
+# one-corner reports to setup at SS and the 7 ps hold margin at FF, and
+# the feed points written from its DEF to the bump map of 3.0.
+lowpower-flow-checks: lowpower-band-placed
+	$(PYTHON) flow/compact/check_pin_straps.py --def $(LOWPOWER_FLOW)/floorplan/2_floorplan.def --tech-lef $(TECH_LEF) \
+	    | tail -n 5 | tee $(LOWPOWER_FLOW)/floorplan/pin_straps.txt
+	$(call lowpower_band,$(LOWPOWER_FINAL).def,$(LOWPOWER_BAND),routed) | tee $(LOWPOWER_FLOW)/final/check_band.txt
+	$(PYTHON) flow/check_floorplan.py --def $(LOWPOWER_FINAL).def --plan $(LOWPOWER_FLOW)/floorplan/floorplan.json \
+	    --lefs $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --stage routed | tee $(LOWPOWER_FLOW)/final/check_floorplan.txt
+	$(PYTHON) flow/compact/eco_limits.py --timing $(LOWPOWER_FLOW)/eco/timing --min-setup 0 --min-hold 7
+	$(PYTHON) flow/compact/bumps.py --power-mw $(COMPACT_POWER_MW) --volts $(COMPACT_VOLTS) \
+	    --def $(LOWPOWER_FINAL).def --out $(LOWPOWER_DIR)/bumps.toml
+	diff <(grep '^V' $(COMPACT_BUMPS_FILE)) <(grep '^V' $(LOWPOWER_DIR)/bumps.toml)
+	@echo "the feed points of 3.1 equal those of 3.0"
+
+# ---------------------------------------------------------------- released views
+LOWPOWER_VIEWS = $(LOWPOWER_DIR)/views
+
+.PHONY: lowpower-band-placed lowpower-band-bad lowpower-flow-checks lowpower-views lowpower-release-views \
+        lowpower-lef-compare lowpower-twins lowpower-final-equivalence lowpower-layout-picture
+
+lowpower-views: lowpower-handoff
+	@mkdir -p $(LOWPOWER_VIEWS)
+	set -e; for file in $(BASE2_VIEW_FILES); do \
+	    sed -e '1s|generated-by: .*\*/|generated by make lowpower-views from the routed release 3.1 */|' \
+	        -e '1s|^# generated-by: .*|# generated by make lowpower-views from the routed release 3.1|' \
+	        $(LOWPOWER_FLOW)/handoff/$$file > $(LOWPOWER_VIEWS)/$$file; \
+	done
+	@head -qn 1 $(addprefix $(LOWPOWER_VIEWS)/,$(BASE2_VIEW_FILES))
+
+lowpower-release-views: lowpower-lef-compare lowpower-twins
+	@mkdir -p views/3.1
+	cp $(addprefix $(LOWPOWER_VIEWS)/,$(BASE2_VIEW_FILES)) views/3.1/
+
+# 3.1 is a drop-in for 3.0: every pin's name, order, layer, width and place.
+lowpower-lef-compare: lowpower-views
+	$(PYTHON) tests/lef_compare.py --reference views/3.0/$(DESIGN).lef --candidate $(LOWPOWER_VIEWS)/$(DESIGN).lef \
+	    | tee $(LOWPOWER_DIR)/lef_compare.txt
+
+lowpower-twins: lowpower-views
+	$(PYTHON) flow/check_twins.py --lef $(LOWPOWER_VIEWS)/$(DESIGN).lef --macro $(DESIGN) | tee $(LOWPOWER_DIR)/twins.txt
+
+lowpower-layout-picture: lowpower
+	$(call run,$(LOWPOWER_FLOW)/eco/picture.log,$(PYTHON_EXE) flow/base2/picture.py --def $(LOWPOWER_FINAL).def \
+	    --lefs $(CELL_LEFS) $(MACRO_LEFS) --spares $(LOWPOWER_FLOW)/spares/spares.txt --out $(LOWPOWER_FLOW)/eco/7_eco.png)
+
+# ---------------------------------------------------------------- equivalence of the routed netlist
+LOWPOWER_EQUIVALENCE = $(LOWPOWER_DIR)/equivalence
+
+$(LOWPOWER_EQUIVALENCE)/verdict.txt: lowpower $(EQUIVALENCE_FILES)
+	@rm -rf $@ $(LOWPOWER_EQUIVALENCE)/inputs
+	@mkdir -p $(LOWPOWER_EQUIVALENCE)/inputs
+	cp $(LOWPOWER_FLOW)/equivalence/inputs/reference.v $(LOWPOWER_FLOW)/equivalence/inputs/reference.v.boxes \
+	    $(LOWPOWER_EQUIVALENCE)/inputs/
+	$(PYTHON) flow/remove_ports.py --netlist $(LOWPOWER_FINAL).v --top $(DESIGN) $(addprefix --port ,$(SCAN_OUTPUTS)) \
+	    --out $(LOWPOWER_EQUIVALENCE)/inputs/netlist.v
+	cp -r $(LOWPOWER_FLOW)/synth/stages $(LOWPOWER_EQUIVALENCE)/inputs/stages
+	$(call equivalence_job,$(LOWPOWER_EQUIVALENCE)/job.yaml)
+	$(call run,$(LOWPOWER_EQUIVALENCE)/equivalence.log,$(call equivalence,$(LOWPOWER_EQUIVALENCE)))
+	$(call equivalence_verdict,$(LOWPOWER_EQUIVALENCE)/equivalence.log) | tee $@
+
+lowpower-final-equivalence: $(LOWPOWER_EQUIVALENCE)/verdict.txt
+
+endif
