@@ -29,9 +29,9 @@ SUMMARY = re.compile(r"^LOCKSTEP SUMMARY (\d+) outputs compared at (\d+) clk and
 
 
 # ---------------------------------------------------------------- sources
-def grade_sources(grade_files, bad, folder):
+def grade_sources(grade_files, patch, folder):
     """The grade's files, or a patched copy of them for a bad input."""
-    if bad is None:
+    if patch is None:
         return grade_files
     copy = folder / "patched"
     shutil.rmtree(copy, ignore_errors=True)
@@ -41,7 +41,6 @@ def grade_sources(grade_files, bad, folder):
         target = copy / "rtl" / path.name
         shutil.copyfile(path, target)
         copied.append(target)
-    patch = BAD_PATCHES[bad]
     result = subprocess.run(["patch", "-d", str(copy), "-p1", "--no-backup-if-mismatch", "-i", str(patch)],
                             capture_output=True, text=True)
     (folder / "patch.log").write_text(result.stdout + result.stderr)
@@ -60,14 +59,14 @@ def bench_reaches_inside(bench):
 
 
 # ---------------------------------------------------------------- build
-def build(folder, sources, threads):
+def build(folder, sources, threads, top="mantella_fmu_tb"):
     # The testbench's main process becomes one coroutine of about 300,000
     # lines of C++, which took over 20 minutes to compile with optimization
     # and 80 s without it, so the model is compiled without.
-    binary = folder / "verilator" / "Vmantella_fmu_tb"
+    binary = folder / "verilator" / f"V{top}"
     command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-j", str(threads),
                "--output-split-cfuncs", "1000", "-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0",
-               "--top-module", "mantella_fmu_tb", "-Mdir", str(folder / "verilator")] + [str(path) for path in sources]
+               "--top-module", top, "-Mdir", str(folder / "verilator")] + [str(path) for path in sources]
 
     digest = hashlib.sha256(" ".join(command).encode())
     for path in sources:
@@ -76,6 +75,7 @@ def build(folder, sources, threads):
     if binary.exists() and stamp.exists() and stamp.read_text() == digest.hexdigest():
         return binary, 0.0
 
+    folder.mkdir(parents=True, exist_ok=True)
     shutil.rmtree(folder / "verilator", ignore_errors=True)
     stamp.unlink(missing_ok=True)
     start = time.time()
@@ -136,13 +136,14 @@ def good_verdict(outcome):
     return f"PASS {outputs} outputs at {clk_edges} clk and {hclk_edges} hclk edges"
 
 
-def run_all(binary, runs, period, folder, jobs, timeout):
+def run_all(schedule, period, folder, jobs, timeout):
+    """Every (binary, run) pair of the schedule, jobs at a time."""
     logs = folder / "logs"
     shutil.rmtree(logs, ignore_errors=True)
     logs.mkdir(parents=True)
     start = time.time()
     with concurrent.futures.ThreadPoolExecutor(max_workers=jobs) as pool:
-        outcomes = list(pool.map(lambda run: run_one(binary, run, period, logs, timeout), runs))
+        outcomes = list(pool.map(lambda pair: run_one(pair[0], pair[1], period, logs, timeout), schedule))
     return outcomes, time.time() - start
 
 
@@ -155,19 +156,40 @@ def prepare(arguments, name, bad, threads):
 
     folder = arguments.out / name
     folder.mkdir(parents=True, exist_ok=True)
-    grade_files = grade_sources(grade_files, bad, folder)
+    patch = None if bad is None else arguments.patches[bad]
+    grade_files = grade_sources(grade_files, patch, folder)
     shutil.rmtree(folder / "src", ignore_errors=True)
-    design_files, compared = wrapper.generate(top, released_files, grade_files, folder / "src")
-    sources = [arguments.bench] + design_files + arguments.models
-    binary, seconds = build(folder, sources, threads)
-    built = f"built in {seconds:.0f} s" if seconds else "build unchanged"
-    return folder, binary, f"{name}: {len(compared)} outputs compared ({', '.join(compared)}), {built}"
+    design_files, compared = wrapper.generate(top, released_files, grade_files, folder / "src", arguments.labels)
+    if not arguments.extra_bench:
+        sources = [arguments.bench] + design_files + arguments.models
+        binary, seconds = build(folder, sources, threads)
+        built = f"built in {seconds:.0f} s" if seconds else "build unchanged"
+        schedule = [(binary, run) for run in arguments.runs]
+        return folder, schedule, f"{name}: {len(compared)} outputs compared ({', '.join(compared)}), {built}"
+
+    # Each testbench has its own model of the same wrapper, and the two
+    # share the compile jobs.
+    benches = [(arguments.bench, "mantella_fmu_tb", folder, arguments.runs),
+               (arguments.extra_bench, arguments.extra_top, folder / arguments.extra_top, arguments.extra_runs)]
+    share = max(1, threads // len(benches))
+    with concurrent.futures.ThreadPoolExecutor(max_workers=len(benches)) as pool:
+        results = list(pool.map(lambda bench: build(bench[2], [bench[0]] + design_files + arguments.models,
+                                                    share, bench[1]), benches))
+    schedule = []
+    notes = []
+    for (_, bench_top, _, runs), (binary, seconds) in zip(benches, results):
+        schedule += [(binary, run) for run in runs]
+        notes.append(f"{bench_top} built in {seconds:.0f} s" if seconds else f"{bench_top} unchanged")
+    label = arguments.labels[1]
+    return folder, schedule, f"{name} ({label}): {len(compared)} outputs compared ({', '.join(compared)}), " \
+                             + ", ".join(notes)
 
 
 def check_grade(arguments):
-    folder, binary, built = prepare(arguments, "grade", None, arguments.threads)
+    start = time.time()
+    folder, schedule, built = prepare(arguments, "grade", None, arguments.threads)
     print(built, flush=True)
-    outcomes, seconds = run_all(binary, arguments.runs, arguments.period, folder, arguments.jobs, arguments.timeout)
+    outcomes, seconds = run_all(schedule, arguments.period, folder, arguments.jobs, arguments.timeout)
     passed = 0
     for outcome in outcomes:
         verdict = good_verdict(outcome)
@@ -175,6 +197,8 @@ def check_grade(arguments):
         print(f"{outcome['run']:<14} {outcome['seconds']:7.2f} s  {verdict}")
     failed = len(outcomes) - passed
     print(f"{len(outcomes)} runs at {arguments.period} ns in {seconds:.1f} s, {arguments.jobs} at a time")
+    if arguments.extra_bench:
+        print(f"build and runs in {time.time() - start:.0f} s with {arguments.threads} compile jobs")
     print(f"lockstep: {passed} passed, {failed} failed")
     return failed == 0
 
@@ -192,13 +216,12 @@ def check_bad(arguments):
     for bad in arguments.bad:
         name = f"bad-{bad}"
         try:
-            folder, binary, built = builds[bad].result()
+            folder, schedule, built = builds[bad].result()
         except RuntimeError as error:
             print(f"{name}: FAIL {error}")
             continue
         print(built, flush=True)
-        outcomes, seconds = run_all(binary, arguments.runs, arguments.period, folder, arguments.jobs,
-                                    arguments.timeout)
+        outcomes, seconds = run_all(schedule, arguments.period, folder, arguments.jobs, arguments.timeout)
         caught = [outcome for outcome in outcomes if outcome["mismatches"]]
         for outcome in outcomes:
             if outcome["mismatches"]:
@@ -228,24 +251,48 @@ def main():
     parser.add_argument("--period", default="0.8333", help="core clock period in ns")
     parser.add_argument("--bad", action="append", choices=sorted(BAD_PATCHES),
                         help="run a patched grade copy that must fail")
+    parser.add_argument("--bad-patch", action="append", type=pathlib.Path, default=[],
+                        help="patch of the grade's RTL for a bad copy named after the file")
+    parser.add_argument("--labels", nargs=2, metavar=("RELEASED", "GRADE"), default=list(wrapper.LABELS),
+                        help="names of the two copies in the wrapper's messages")
+    parser.add_argument("--extra-bench", type=pathlib.Path, help="a second testbench of the same wrapper")
+    parser.add_argument("--extra-top", help="top module of the second testbench")
+    parser.add_argument("--extra-runs", nargs="+", default=[], help="runs of the second testbench")
     parser.add_argument("--jobs", type=int, default=3, help="runs at a time")
     parser.add_argument("--threads", type=int, default=4, help="compile jobs")
     parser.add_argument("--timeout", type=float, default=900.0, help="seconds for one run")
     parser.add_argument("--out", type=pathlib.Path, default=pathlib.Path("build/lockstep"))
     arguments = parser.parse_args()
 
+    arguments.labels = tuple(arguments.labels)
+    arguments.patches = dict(BAD_PATCHES)
+    for patch in arguments.bad_patch:
+        name = patch.name.removesuffix(".patch").replace("_", "-")
+        if name in arguments.patches:
+            sys.exit(f"lockstep: FAIL two bad copies named {name}")
+        if not patch.is_file():
+            sys.exit(f"lockstep: FAIL no patch {patch}")
+        arguments.patches[name] = patch.resolve()
+        arguments.bad = (arguments.bad or []) + [name]
+    if arguments.extra_bench and (not arguments.extra_top or not arguments.extra_runs):
+        sys.exit("lockstep: FAIL a second testbench needs its top and its runs")
+    shared = sorted(set(arguments.extra_runs) & set(arguments.runs))
+    if shared:
+        sys.exit(f"lockstep: FAIL runs named in both testbenches, whose logs would collide: {', '.join(shared)}")
+
     if arguments.bad:
         arguments.bad = list(dict.fromkeys(arguments.bad))
     if arguments.bench is None:
         design = json.loads(arguments.released.read_text())
         arguments.bench = pathlib.Path(design["bench"]["files"][0])
-    try:
-        inside = bench_reaches_inside(arguments.bench)
-    except RuntimeError as error:
-        sys.exit(f"lockstep: FAIL {error}")
-    if inside:
-        sys.exit(f"lockstep: FAIL the testbench names signals inside the design ({', '.join(inside)}), "
-                 "which the wrapper does not keep")
+    for bench in [arguments.bench] + ([arguments.extra_bench] if arguments.extra_bench else []):
+        try:
+            inside = bench_reaches_inside(bench)
+        except RuntimeError as error:
+            sys.exit(f"lockstep: FAIL {error}")
+        if inside:
+            sys.exit(f"lockstep: FAIL the testbench names signals inside the design ({', '.join(inside)}), "
+                     "which the wrapper does not keep")
 
     try:
         good = check_bad(arguments) if arguments.bad else check_grade(arguments)

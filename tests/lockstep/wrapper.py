@@ -14,6 +14,9 @@ import sys
 RELEASED = "released"
 GRADE = "grade"
 
+# names of the two copies in the wrapper's text and messages
+LABELS = ("release 1.3", "grade")
+
 # Scan outputs are tied low until stitching, and the chains of two layouts
 # need not match, so they are never compared.
 UNCOMPARED = ["scan_out*"]
@@ -84,14 +87,15 @@ def instance(module, name, ports, prefix):
     return lines
 
 
-def wrapper_text(top, ports, released_top, grade_top):
+def wrapper_text(top, ports, released_top, grade_top, labels=LABELS):
+    released_label, grade_label = labels
     outputs = [(width, name) for direction, width, name in ports if direction == "output"]
     compared = [name for _, name in outputs if not any(fnmatch.fnmatch(name, skip) for skip in UNCOMPARED)]
 
     lines = [
         "// " + "=" * 76,
         f"// {top}.sv",
-        "// Release 1.3 and the grade run in lockstep",
+        "// " + heading(labels),
         "// " + "=" * 76,
         "",
         "`timescale 1ns/1fs",
@@ -114,7 +118,7 @@ def wrapper_text(top, ports, released_top, grade_top):
     lines += instance(grade_top, f"u_{GRADE}", ports, GRADE)
     lines.append("")
 
-    lines.append("    // the testbench sees release 1.3")
+    lines.append(f"    // the testbench sees {released_label}")
     for _, name in outputs:
         lines.append(f"    assign {name} = {RELEASED}_{name};")
 
@@ -134,7 +138,8 @@ def wrapper_text(top, ports, released_top, grade_top):
         "",
         "    function automatic void mismatch(string name, string clock_edge, string released, string grade);",
         "        mismatches++;",
-        '        $display("LOCKSTEP FAIL %s at %s, %0.3f ns, clk cycle %0d, hclk cycle %0d: release 1.3 %s, grade %s",',
+        '        $display("LOCKSTEP FAIL %s at %s, %0.3f ns, clk cycle %0d, hclk cycle %0d: '
+        f'{released_label} %s, {grade_label} %s",',
         "                 name, clock_edge, $realtime, clk_cycle, hclk_cycle, released, grade);",
         "    endfunction",
         "",
@@ -186,12 +191,20 @@ def wrapper_text(top, ports, released_top, grade_top):
     return "\n".join(lines), compared
 
 
-def generate(top, released_files, grade_files, out_dir):
+def heading(labels):
+    if tuple(labels) == LABELS:
+        return "Release 1.3 and the grade run in lockstep"
+    released_label, grade_label = labels
+    return f"{released_label[:1].upper()}{released_label[1:]} and {grade_label} run in lockstep"
+
+
+def generate(top, released_files, grade_files, out_dir, labels=LABELS):
     """Write both renamed copies and the wrapper, and return the file list."""
+    released_label, grade_label = labels
     out_dir = pathlib.Path(out_dir)
     released_names, released_written = rename_copy(released_files, RELEASED + "_", out_dir / RELEASED)
     grade_names, grade_written = rename_copy(grade_files, GRADE + "_", out_dir / GRADE)
-    for names, label in ((released_names, "release 1.3"), (grade_names, "grade")):
+    for names, label in ((released_names, released_label), (grade_names, grade_label)):
         if top not in names:
             raise RuntimeError(f"the {label} files declare no module {top}")
 
@@ -199,9 +212,11 @@ def generate(top, released_files, grade_files, out_dir):
     grade_ports = top_ports(grade_names[top], top)
     if released_ports != grade_ports:
         difference = sorted(set(released_ports) ^ set(grade_ports), key=lambda port: port[2])
-        raise RuntimeError(f"the grade's ports differ from release 1.3: {difference}")
+        if tuple(labels) == LABELS:
+            raise RuntimeError(f"the grade's ports differ from release 1.3: {difference}")
+        raise RuntimeError(f"the ports of {grade_label} differ from {released_label}: {difference}")
 
-    text, compared = wrapper_text(top, released_ports, RELEASED + "_" + top, GRADE + "_" + top)
+    text, compared = wrapper_text(top, released_ports, RELEASED + "_" + top, GRADE + "_" + top, labels)
     wrapper = out_dir / f"{top}.sv"
     wrapper.write_text(text)
     return released_written + grade_written + [wrapper], compared
@@ -212,6 +227,8 @@ def main():
     parser.add_argument("--released", required=True, help="design description of release 1.3")
     parser.add_argument("--grade", required=True, help="design description of the grade")
     parser.add_argument("--out", required=True, help="folder for the copies and the wrapper")
+    parser.add_argument("--labels", nargs=2, metavar=("RELEASED", "GRADE"), default=list(LABELS),
+                        help="names of the two copies in the wrapper and its messages")
     arguments = parser.parse_args()
 
     top, released_files = design_files(arguments.released)
@@ -219,7 +236,7 @@ def main():
     if grade_top != top:
         sys.exit(f"top {grade_top} of the grade is not {top}")
     try:
-        files, compared = generate(top, released_files, grade_files, arguments.out)
+        files, compared = generate(top, released_files, grade_files, arguments.out, tuple(arguments.labels))
     except RuntimeError as error:
         sys.exit(str(error))
     print("\n".join(str(path) for path in files))
