@@ -99,6 +99,14 @@ class Module:
         self.registers = {}
         self.instances = {}
 
+    def instance(self, name, block=None):
+        """An instance by name, told apart by its generate block where the name repeats."""
+        entries = self.instances.get(name, [])
+        for entry in entries:
+            if entry["block"] == block:
+                return entry
+        return entries[0] if entries else None
+
 
 def split_top(text, operator):
     parts, depth, current = [], 0, ""
@@ -242,8 +250,15 @@ def parse_modules(sources):
         module = Module(name)
         modules[name] = module
         index = 2
+        blocks = []
         while index < len(tokens):
             word = tokens[index].text
+
+            if word == "begin":
+                labelled = tokens[index + 1].text == ":"
+                blocks.append(tokens[index + 2].text if labelled else None)
+            elif word == "end" and blocks:
+                blocks.pop()
 
             if word in ("always_ff", "always") and tokens[index + 1].text == "@":
                 last = closing(tokens, index + 2)
@@ -274,7 +289,9 @@ def parse_modules(sources):
                             ports[tokens[position + 1].text] = span(text, tokens, position + 3, end)
                             position = end
                         position += 1
-                    module.instances[instance] = {"module": word, "ports": ports}
+                    block = next((label for label in reversed(blocks) if label), None)
+                    module.instances.setdefault(instance, []).append({"module": word, "ports": ports,
+                                                                      "block": block})
                     index = last
             index += 1
     return modules
@@ -378,7 +395,7 @@ class Probe:
         module = None
         if parent in self.modules:
             base = re.sub(r"\[\d+\]$", "", scope[-1])
-            instance = self.modules[parent].instances.get(base)
+            instance = self.modules[parent].instance(base, self.block_of(scope[:-1]))
             if instance:
                 module = instance["module"]
                 self.instance_scopes.add(scope)
@@ -386,6 +403,12 @@ class Probe:
                 module = parent
         self.scope_modules[scope] = module
         return module
+
+    def block_of(self, scope):
+        """Generate block that a scope stands for, or None for an instance."""
+        if not scope or scope in self.instance_scopes:
+            return None
+        return re.sub(r"\[\d+\]$", "", scope[-1])
 
     def lookup(self, scope, name):
         """Code of a name seen from a scope, up through generate blocks."""
@@ -416,7 +439,8 @@ class Probe:
                     raise DutyError(f"VCD: gate {'.'.join(scope)} has no {port}")
                 codes[port] = code
             base = re.sub(r"\[\d+\]$", "", scope[-1])
-            ports = self.modules[self.module_of(scope[:-1])].instances[base]["ports"]
+            parent = self.modules[self.module_of(scope[:-1])]
+            ports = parent.instance(base, self.block_of(scope[:-1]))["ports"]
             found.append({"gate": ".".join(scope), "codes": codes, "enable": ports.get("enable", "")})
         gate_clocks = {gate["codes"]["gclk"]: gate["codes"]["clk"] for gate in found}
         for gate in found:
@@ -907,15 +931,15 @@ def simulate(design, models, folder, period, threads, timeout):
     return vcd, built, ran
 
 
-def analyse(design_path, name, arguments, signal_file=None, patch=None):
+def analyse(design_path, name, arguments, signal_files=None, patch=None):
     design = json.loads(design_path.read_text())
     folder = arguments.out / f"sim-{name}"
     if patch is not None:
         folder.mkdir(parents=True, exist_ok=True)
         design = patched_design(design, patch, folder)
     expressions = []
-    if signal_file is not None:
-        expressions = parse_signal_table(signal_file.read_text(), str(signal_file))
+    for table in signal_files or []:
+        expressions += parse_signal_table(table.read_text(), str(table))
     sources = {str(path): path.read_text() for path in design_sources(design)}
     modules = parse_modules(sources)
     if design["top"] not in modules:
@@ -1103,6 +1127,8 @@ def command_check(arguments):
     name = arguments.name
     result = analyse(arguments.design, name, arguments, patch=arguments.bad)
     write_result(result, arguments.out, name)
+    if arguments.bad:
+        pathlib.Path(result["run"]["vcd"]).unlink(missing_ok=True)
     rows = judge(result["gates"], limits, reference, arguments.tolerance)
     print(f"gating check of {arguments.design}" + (f" patched with {arguments.bad}" if arguments.bad else "")
           + f", test={RUN} at {arguments.period} ns, {result['edges']['clk']} clk edges")
@@ -1140,7 +1166,7 @@ def main():
 
     measure_parser = commands.add_parser("measure", help="register duties, gate and signal shares")
     common(measure_parser)
-    measure_parser.add_argument("--signals", type=pathlib.Path, help="table of signals or expressions")
+    measure_parser.add_argument("--signals", type=pathlib.Path, nargs="+", help="tables of signals or expressions")
 
     gates_parser = commands.add_parser("gates", help="list the design's clock gates")
     common(gates_parser)

@@ -206,10 +206,30 @@ def test_registers_and_instances():
     unit = parsed["unit"]
     assert set(unit.registers) == {"data", "count", "table_entry"}
     assert unit.registers["data"]["clock"] == "data_clock"
-    assert unit.instances["u_gate"]["module"] == "fmu_clock_gate"
-    assert unit.instances["u_gate"]["ports"]["enable"] == "load"
-    assert parsed["fmu_clock_gate"].instances["u_cell"]["module"] == "ICGx2_ASAP7_75t_L"
+    assert unit.instance("u_gate")["module"] == "fmu_clock_gate"
+    assert unit.instance("u_gate")["ports"]["enable"] == "load"
+    assert parsed["fmu_clock_gate"].instance("u_cell")["module"] == "ICGx2_ASAP7_75t_L"
     assert set(parsed["top"].registers) == {"flag"}
+
+
+def test_same_instance_name_in_two_blocks():
+    text = """
+module pair (input logic clk, input logic a, input logic b);
+    for (genvar e = 0; e < 2; e++) begin : g_first
+        fmu_clock_gate u_entry_gate (.clk (clk), .enable (a), .test_enable (1'b0), .gclk ());
+    end
+    always_comb begin
+        if (a) begin
+        end
+    end
+    for (genvar e = 0; e < 4; e++) begin : g_second
+        fmu_clock_gate u_entry_gate (.clk (clk), .enable (b), .test_enable (1'b0), .gclk ());
+    end
+endmodule
+"""
+    pair = gate_duty.parse_modules({"pair.sv": text})["pair"]
+    assert pair.instance("u_entry_gate", "g_first")["ports"]["enable"] == "a"
+    assert pair.instance("u_entry_gate", "g_second")["ports"]["enable"] == "b"
 
 
 def test_load_conditions():
