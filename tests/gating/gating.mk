@@ -8,11 +8,11 @@
 # kept under its own name and taken again while its sources are unchanged.
 GATING_DIR       = $(LOWPOWER_DIR)/duty
 GATING_THREADS   = 4
-GATING_SIGNALS   = tests/gating/candidates_2.0.txt
+GATING_SIGNALS   = tests/gating/candidates_2.0.txt tests/gating/enables_3.1.txt
 GATING_LIMITS    = tests/gating/open_shares.txt
 GATING_REFERENCE = tests/gating/gates_2.0.txt
 GATING_TOLERANCE = 0.5
-GATING_BAD       = tests/gating/wide_datapath_enable.patch
+GATING_BAD       = tests/gating/wide_terms_enable.patch tests/gating/wide_datapath_enable.patch
 GATING_RUN       = $(PYTHON) tests/gate_duty.py
 GATING_OPTIONS   = --models $(BENCH_MODELS) --period $(GRADE1200_PERIOD) --threads $(GATING_THREADS) \
                    --out $(GATING_DIR)
@@ -27,7 +27,8 @@ lowpower-gating-test:
 ifeq ($(BUILD),build/flow)
 
 # ---------------------------------------------------------------- duties
-# The candidate enables are measured on 2.0, before their gates exist.
+# The candidate enables and those of the 3.1 gates are measured on 2.0 too,
+# where the gates do not exist.
 lowpower-duty-2.0: $(GRADE1200_DESIGN)
 	$(GATING_RUN) measure --design $(GRADE1200_DESIGN) --name 2.0 --signals $(GATING_SIGNALS) $(GATING_OPTIONS)
 
@@ -38,9 +39,12 @@ lowpower-duty: $(LOWPOWER_DESIGN)
 lowpower-gating: $(LOWPOWER_DESIGN)
 	$(GATING_CHECK) --name 3.1
 
-# The bad input is a copy of the 3.1 RTL whose gate enable is wider than its
-# load. It passes the bench, so only an open share above its limit can catch it.
+# Each bad input is a copy of the 3.1 RTL with one gate enable wider than its
+# load. The copies pass the bench, so only an open share above its limit can
+# catch them.
 lowpower-gating-bad: $(LOWPOWER_DESIGN)
-	$(GATING_CHECK) --name bad-wide-enable --bad $(GATING_BAD)
+	set -e; for patch in $(GATING_BAD); do \
+	    $(GATING_CHECK) --name bad-$$(basename $$patch .patch) --bad $$patch; \
+	done
 
 endif
