@@ -374,3 +374,5 @@ include flow/compact/bumps.mk
 include flow/lowpower/lowpower.mk
 include flow/lowpower/eco_hold_check.mk
 include tests/lockstep/lockstep.mk
+include tests/lockstep/lowpower.mk
+include tests/gating/gating.mk

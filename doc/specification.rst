@@ -2443,3 +2443,468 @@ decap took 63.8% of the 8,314 um2 of free sites that the spare stage found,
 against the 2.0 share that the estimate assumed. The drop lies inside the
 modelled range of 1.1 to 1.8% of Section 18.6. The chain's registers stand in
 their strips at the pins (Section 18.4).
+
+19 Release 3.1, the low-power release
+=====================================
+
+19.1 Design
+-----------
+
+Release 3.1 serves a chip that keeps the four-instance array of 3.0 and the
+1.2 GHz core clock but has a smaller power budget. It is release 3.0 with
+register clock gates where the workload's duties justify them, and a new
+placement, clock tree, spare plan, decap and routing. It is a drop-in for a
+3.0 array. The outline, every pin's name, layer, width and place, the pin
+order, the chain twins and the 6 x 3 bump map of Section 18.6 stay exactly
+as released, and every port behaves cycle for cycle as in 2.0 and 3.0. The
+macro places, pin windows, chain register strips and power grid of 3.0 are
+kept, since no measurement of 3.1 gave a reason to move them.
+
+The RTL of 3.1 is the RTL of 2.0 with the patch ``eco/lowpower/rtl.patch``
+applied by ``make lowpower-sources`` to a copy under ``build/lowpower/src``,
+as the 2.0 change was applied to a copy of 1.3. Every released RTL stays as
+it is. The testbench, model and cases are those of 1.3, which stay locked.
+The build runs under ``build/lowpower/flow`` with the settings of
+``flow/lowpower/lowpower.mk``, and the sign-off configuration is
+``signoff/mantella_fmu_low_power.toml``, with the locked limits of 3.0, the
+outline of 3.0 as a goal on ``die_area_um2`` (31,119.9 to 31,120.3 um2) and a
+goal of ``power_mw`` of at most 54.9 mW at TT over the whole workload run
+(``test=workload``).
+
+The goal takes 15% of the power that stands for silicon out of the cells.
+Of the 59.91 mW of 3.0 (run r21), 11.70 mW is the SRAM power that the
+analysis adds for the requirements and 27.23 mW the kit's placeholder SRAM
+views, which charge 1.345 pJ on every clock edge of every macro whether it
+is enabled or not. The SRAM clocks stay ungated, as in 3.0, so the views'
+power is a constant and the whole saving lies in the cells. A compiler
+memory already stops its internal clocking when its ``ce`` is low, and a
+clock gate as the last driver of a macro's clock pin gives about 100 ps of
+slew into its 25 fF against the 60 ps limit. The power figures below rest
+on the abstract SRAM views and are estimates where they include them.
+
+19.2 Power of release 3.0
+-------------------------
+
+The split is made by ``flow/lowpower/power_split.py`` from the sign-off
+power report of 3.0 (run r21, functional mode, TT, the whole workload run).
+It reads the instance table, the register and clock groups and the pin
+activities of that report, checks that they add up to ``power_mw`` within
+1 ppm, and fails on a missing or unparsed section. The power of the
+flip-flops' clock pins is not in the report. It is estimated from each
+register's clock toggle density and the Liberty internal energy of its
+clock pin at 20 ps of slew, and the estimate is held within 5% of the
+table on the 525 flip-flops whose clock pin alone toggles. The classes of
+3.0 are given in the following table, in mW.
+
+===============================  ======  ========  =========  =======  ======
+Class                            Cells   Internal  Switching  Leakage  Total
+===============================  ======  ========  =========  =======  ======
+Clock tree buffers and wires     490     1.350     2.270      0.002    3.622
+Clock gates                      81      0.040     0.014      0.001    0.055
+Flip-flop clock pins (estimate)  8,529   6.463     0          0        6.463
+Other flip-flop power            8,529   1.788     0.872      0.032    2.691
+Combinational cells              28,290  2.253     5.837      0.058    8.147
+SRAM views                       8       25.859    0.338      1.031    27.228
+Assumed SRAM power               8                                     11.700
+Total                                    37.753    9.330      1.124    59.906
+===============================  ======  ========  =========  =======  ======
+
+The cells' part, ``power_mw`` less the views and the assumed SRAM power, is
+20.98 mW. The tree's switching power includes the input capacitance of
+every clock pin. Only 3,903 of the 8,529 flip-flops are clocked on every
+edge, and their clock pins take 1.66 uW each. The units without a gate in
+3.0 hold most of them, as the following table gives in mW. Combinational
+cells lose their unit's name in the flat netlist, so they are given as one
+figure, of which 1.65 mW is repair buffers and 0.93 mW hold buffers.
+
+============  ==========  ==========  ==========  ===============  =====
+Unit          Flip-flops  Every edge  Clock pins  Other flip-flop  Total
+============  ==========  ==========  ==========  ===============  =====
+u_gate        1,633       1,633       2.384       0.197            2.582
+u_array       2,633       145         1.066       0.955            2.050
+u_loader      690         433         0.606       0.520            1.131
+u_chain       1,597       156         0.259       0.654            0.928
+u_fetch       334         334         0.465       0.244            0.709
+u_tracker     393         393         0.547       0.076            0.623
+u_final_pass  321         321         0.478       0.004            0.482
+u_ctrl        265         265         0.398       0.005            0.403
+u_intake      498         58          0.104       0.036            0.147
+============  ==========  ==========  ==========  ===============  =====
+
+19.3 Register duties
+--------------------
+
+The duties are measured on the workload run of the locked testbench at
+0.8333 ns by ``tests/gate_duty.py`` (``make lowpower-duty-2.0``), on the 2.0
+RTL, before any gate of 3.1 existed. For every register it gives the share
+of clock edges at which the value changes, for every gate the share at
+which its enable or test input is high before the edge, and for a listed
+expression of 2.0 signals the share at which it is true. The run has
+11,230 ``clk`` edges. Matching takes 62.5% of them, loading most of the
+rest, and the final pass 2.4%.
+
+Three findings set the plan. The gate unit, the tracker, the final pass and
+control load their wide registers in 0.1 to 37% of the cycles and hold them
+on every other edge through a multiplexer. The keypoint loader's front
+register is open on every edge (100%), since its enable leaves out
+``kp_valid``, and takes the toggling keypoint pins in 92% of the cycles,
+matching included. The chain's west input register takes the chain pins on
+every edge and changes in 99.8% of them, while ``chain_w_valid`` is high in
+12.1%.
+
+19.4 Clock gates
+----------------
+
+Every new gate is an ``fmu_clock_gate`` (an ICGx2) whose enable is the
+OR of every event that writes its group: load, synchronous reset, abort
+and frame-start clear. A group behind a gate keeps no hold multiplexer
+where the gate's enable is its only load condition. Groups of under 14
+flip-flops with their own enable stay on the free clock, since a gate's
+clock pin and enable logic cost about as much. The new gates are given in
+the following table, with the share of cycles in which the enable was true
+on the 2.0 RTL and the expected saving of clock pin power, bits times the
+closed share times 1.66 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 22 7 27 8 8
+
+   * - Gate
+     - Group
+     - Bits
+     - Enable
+     - Open %
+     - Saving (uW)
+   * - ``u_gate.g_landmark[s].u_landmark_gate``, s = 0 to 2
+     - landmark of slot s (centre, terms, index)
+     - 90 each
+     - ``accept & ~lm_frame_end & (lm_slot == s)``
+     - 0.8 each
+     - 445
+   * - ``u_gate.u_edge_gate``
+     - box edges in pixels
+     - 76
+     - ``accept``
+     - 2.4
+     - 123
+   * - ``u_gate.u_box_gate``
+     - clipped box
+     - 20
+     - ``edge_take``
+     - 2.4
+     - 32
+   * - ``u_gate.u_walker_gate``
+     - cell walker
+     - 24
+     - ``box_take | walker_issue``
+     - 24.0
+     - 30
+   * - ``u_gate.u_index_data_gate``
+     - cell index word and tag
+     - 26
+     - ``index_read_valid``
+     - 21.8
+     - 34
+   * - ``u_gate.u_run_gate``
+     - run of occupied cells
+     - 19
+     - ``cell_item``
+     - 21.8
+     - 25
+   * - ``u_gate.g_range[e].u_entry_gate``, e = 0 to 3
+     - range queue entry e
+     - 23 each
+     - ``range_push & (range_write == e)``
+     - 1.8 each
+     - 150
+   * - ``u_gate.u_cursor_gate``
+     - position cursor
+     - 24
+     - ``range_pop | cursor_to_end | cursor_issue``
+     - 26.4
+     - 29
+   * - ``u_gate.u_position_gate``
+     - position word, centre, tag
+     - 108
+     - ``read_valid``
+     - 24.2
+     - 136
+   * - ``u_gate.u_terms_gate``
+     - terms a, b and c
+     - 48
+     - ``test_valid[1]``
+     - 24.2
+     - 60
+   * - ``u_gate.u_test_gate``
+     - five stage tags, both Mahalanobis tests
+     - 702
+     - ``position_valid | test_valid[1] | ... | test_valid[4]``
+     - 36.6
+     - 739
+   * - ``u_gate.g_survivor[e].u_entry_gate``, e = 0 to 15
+     - survivor queue entry e
+     - 14 each
+     - ``survivor_push & (survivor_write == e)``
+     - 1.1 each
+     - 368
+   * - ``u_fetch.u_item_gate``
+     - survivor item
+     - 22
+     - ``take``
+     - 31.3
+     - 25
+   * - ``u_fetch.u_pending_gate``
+     - read data cycle item
+     - 26
+     - ``item_valid``
+     - 62.5
+     - 16
+   * - ``u_fetch.u_row_gate``
+     - row register
+     - 256
+     - ``pending_read``
+     - 62.4
+     - 160
+   * - ``u_fetch.u_row_item_gate``
+     - row item and part
+     - 24
+     - ``pending_valid``
+     - 62.5
+     - 15
+   * - ``u_array.u_output_gate``
+     - distance and its tag
+     - 44
+     - ``stage4_valid``
+     - 62.5
+     - 27
+   * - ``u_tracker.u_best_gate``
+     - best and second best
+     - 53
+     - ``~rst_n | landmark_end | candidate``
+     - 31.5
+     - 60
+   * - ``u_tracker.u_end_gate``
+     - landmark end
+     - 64
+     - ``dist_valid``
+     - 31.3
+     - 73
+   * - ``u_tracker.u_result_gate``
+     - result and ratio test
+     - 65
+     - ``end_valid``
+     - 2.4
+     - 105
+   * - ``u_tracker.u_read_gate``
+     - conflict read
+     - 39
+     - ``candidate``
+     - 31.2
+     - 45
+   * - ``u_tracker.u_merge_gate``
+     - conflict merge
+     - 95
+     - ``read_valid``
+     - 31.2
+     - 108
+   * - ``u_tracker.u_write_gate``
+     - conflict write word
+     - 72
+     - ``merge_valid``
+     - 31.2
+     - 82
+   * - ``u_final_pass.u_landmark_gate``
+     - landmark counter and lookup
+     - 17
+     - ``final_start | issue``
+     - 2.4
+     - 28
+   * - ``u_final_pass.u_candidate_gate``
+     - landmark result
+     - 40
+     - ``lookup_valid``
+     - 2.4
+     - 65
+   * - ``u_final_pass.u_check_gate``
+     - conflict check
+     - 40
+     - ``candidate_valid``
+     - 2.4
+     - 65
+   * - ``u_final_pass.u_head_gate``
+     - output record
+     - 40
+     - ``head_load``
+     - 1.7
+     - 65
+   * - ``u_final_pass.g_queue[e].u_entry_gate``, e = 0 to 3
+     - record queue entry e
+     - 40 each
+     - ``queue_push & (queue_write == e)``
+     - 0.0 each
+     - 266
+   * - ``u_ctrl.u_read_data_gate``
+     - register read data
+     - 32
+     - ``access & ~reg_write``
+     - 0.1
+     - 53
+   * - ``u_ctrl.u_settings_gate``
+     - grid, threshold, ratio, ceiling, interrupt enable
+     - 54
+     - ``~rst_n | write_access``
+     - 0.3
+     - 89
+   * - ``u_ctrl.u_engine_settings_gate``
+     - engine copies of the settings
+     - 53
+     - ``~rst_n | enter_load``
+     - 0.3
+     - 88
+   * - ``u_ctrl.g_counter[c].u_count_gate``, c = 0 to 4
+     - counter c and its full flag
+     - 21 each
+     - ``~rst_n | load_start | (count_event[c] & ~count_full[c])``
+     - 0.3, 2.7, 0.3, 31.4, 1.9
+     - 162
+   * - ``u_chain.u_west_gate``
+     - west input beat
+     - 131
+     - ``chain_w_valid``
+     - 12.1
+     - 191
+
+The 30 gates of 2.0 stay as they were, with one change. The loader's front
+gate opened on every edge in which its entry was empty. A beat can reach
+that entry only from the back entry or in a cycle after ``kp_ready`` was
+high, so its enable gains the term ``kp_ready | back_valid``, both
+registers, and ``kp_valid`` stays off it. The distance array's four stage
+tags advance with the lanes and move onto the array's existing datapath
+gate.
+
+Not gated are ``enable``, ``instance_number`` and ``engine_on`` of control
+(4 bits, which reset synchronously), the loader's header registers (whose
+enable is high in most cycles), the bridge on ``hclk`` and every group
+under 14 bits. Gated groups keep their values across cycles in which 2.0
+reloaded a value that nothing reads. The lockstep run of Section 19.10
+shows that no output depends on them.
+
+The new gates take ``scan_en`` on their test input, and the 30 gates of
+2.0 keep ``test_mode | scan_en``. In shift every gate is open and every
+flip-flop is clocked, as in 3.0. In capture (``test_mode`` high,
+``scan_en`` low) the new gates follow their enables, so that their enable
+logic can be tested, and the gates of 2.0 stay open.
+
+19.5 Timing of the enable paths
+-------------------------------
+
+A gate's clock pin stands above its registers in the tree, so its enable
+must arrive about one leaf buffer earlier than a register's data, and its
+setup is the gate's latch setup. Every new enable comes from registers
+through at most a few gates, except four. The final pass's head and queue
+enables include ``res_ready``, whose port budget leaves 385 ps, and the
+mutual check, which reads the conflict table's output. The gate unit's
+``accept`` runs through the handshakes of the edge, box and walker stages.
+The chain's west gate takes ``chain_w_valid`` straight from its pin, with
+475 ps left inside the block after the 330 ps port budget, and stands in
+the chain's register strip. Every enable is timed at SS in both modes
+with the flow's setup margin, and every gate's hold at FF with the 7 ps
+margin. Sign-off times the gates whose test input is held high in shift.
+
+19.6 Utilization band
+---------------------
+
+Gating takes out the hold multiplexers, so 3.1 has fewer cells than 3.0 in
+the same outline. Its synthesis has 27,974 cells of 4,636.8 um2 against
+30,446 of 4,882.4 um2 for 3.0. In 3.0, placement with tap cells, port
+buffers and repair took the cells from 4,882 to 5,895 um2, so 3.1 is
+expected at about 5,649 um2, or (5,649 + 13,654) / 30,316 = 63.7% with the
+macros. The band of 3.0 (64.0 to 68.5%) would fail that placement, and the
+outline is fixed. The band of 3.1 starts half a point below the expected
+placed figure, as that of 3.0 did, and keeps 3.0's upper edge for
+routability, so it runs from 63.1 to 68.5% on the placed and the routed
+layout. ``flow/lowpower/check_band.py`` holds both layouts to it in ``make
+lowpower``, and ``make lowpower-band-bad`` must see it fail the placed
+layout against the band of 3.0 and the routed layout against a band above
+it.
+
+19.7 Clock tree
+---------------
+
+The tree is built as in 3.0 (Section 18.8), with a trunk to the die's
+centre, an H-tree below it and the SRAM clock pins hung on the register
+tree, ungated. Before the tree is built, every clock gate is moved to the
+centre of the clock pins that it drives and the placement is legalized.
+The gated branch below a gate then stops with it and is short enough for
+the tree builder to balance. The buffer list and skew target of 3.0 are
+kept, so the tree has no larger buffers than 3.0's, and the limits stay an
+insertion of at most 350 ps and a skew of at most 80 ps at SS. The tree's
+power in 3.0 is 3.62 mW, and that of 3.1 is given beside it in Section
+19.12.
+
+19.8 Power budget and recovery
+------------------------------
+
+The cells' part must fall from 20.98 to at most 15.97 mW, by 5.01 mW. The
+expected savings are these:
+
+- about 4.0 mW of clock pin power behind the 60 new gates, on the 3,065
+  flip-flops of the table of Section 19.4,
+- the input capacitance of those clock pins and the tree's leaf buffers
+  below closed gates, of the order of 0.7 mW,
+- the loader's front register and header logic and the chain's west
+  register, which no longer follow the toggling pins between beats, about
+  0.8 mW. The front gate's enable is true in 27.4% of the cycles on the
+  2.0 RTL, against 100% before, which alone is 0.31 mW of clock pins,
+- the hold multiplexers taken out, and power recovery in the flow.
+
+The flow makes cells smaller on paths that keep their setup margin, after
+the clock tree's repair and again after the routed repair
+(``repair_timing -recover_power`` with no change of threshold voltage), and
+then repairs setup again. Raising threshold voltages would save almost
+nothing, since the cells' leakage is about 0.1 mW. The sum of these
+estimates lies near the target, so the goal may be missed. A miss stays
+listed with its figure and its cause.
+
+19.9 Spares and decap
+---------------------
+
+The spare plan is derived again on the placement of 3.1 with the rules of
+Section 18.7: each spare type in reach of every cell with any one spare of
+that type taken out, and ties of at most 13 inputs. The decap follows the
+charge rule of Section 15.3 at the current of 3.1, which is lower than that
+of 3.0, on the free sites that 3.1 leaves.
+
+19.10 Verification
+------------------
+
+Release 3.1 is judged by the locked testbench at 0.8333 ns on its RTL and
+its netlists, with the review testbench as an extra bench, by its sign-off
+configuration. The other checks of 3.1 are these:
+
+- a lockstep run (``make lowpower-lockstep``) that drives the 3.1 and 2.0
+  RTL with the same inputs in every locked test run and every review run,
+  resets in mid-traffic included, and compares every output but the scan
+  outputs at every edge of ``clk`` and ``hclk``. It must fail on a copy
+  whose gate enable misses the synchronous reset
+  (``make lowpower-lockstep-bad``),
+- the gating check (``make lowpower-gating``), which reads the workload's
+  simulation and holds each gate's open share to the figure of Section
+  19.4 with 0.5 points of tolerance. It must fail on a copy whose enable is
+  wider than its load, which no function test finds
+  (``make lowpower-gating-bad``),
+- mutants of the changed lines, as for 2.0, and coverage on the 3.1 RTL,
+- the proof of the placed and routed netlists against the 3.1 RTL, the
+  scan shift simulation through every chain and the four-state check,
+- the band check of Section 19.6, the LEF comparison with 3.0 with every
+  pin's place fixed (it must fail on a moved pin), the twin check, and the
+  feed points written from the routed DEF, which must equal those of 3.0,
+- the hold pass at FF alone after the routed ECO, which ends by timing
+  setup, slew and capacitance at SS and fails on a violation.
+
+19.11 What does not change
+--------------------------
+
+Release 3.1 changes no register, port behaviour, clock, limit or pin of
+3.0, and no SRAM clock. Releases 1.0 to 3.0 keep their RTL, layouts, views
+and figures, and stay buildable with their results unchanged.
