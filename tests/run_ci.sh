@@ -27,13 +27,14 @@ step() {
     fi
 }
 
-# The sources of 1.3 and 2.0 are made once, before the groups start. Their
+# The sources of 1.3, 2.0 and 3.1 are made once, before the groups start. Their
 # stamp rules are forced, so two groups that both need the sources would
 # rewrite the same stamp file at the same time. Every make call in a group
 # therefore takes them as made (-o), and each group builds in its own BUILD
 # folder.
 group_make() {
-    make -o build/metal3/src/design.json -o build/grade1200/src/design.json THREADS="$THREADS" "$@"
+    make -o build/metal3/src/design.json -o build/grade1200/src/design.json -o build/lowpower/src/design.json \
+        THREADS="$THREADS" "$@"
 }
 
 
@@ -48,8 +49,11 @@ sources() {
     step metal3_sources     make metal3-sources
     step metal3_model       bash -c 'cd build/metal3/src && python3 -m pytest -q -p no:cacheprovider tests/test_model.py'
     step grade1200_sources  make grade1200-sources
+    step lowpower_sources   make lowpower-sources
     step base2_coverage     python3 -m pytest -q -p no:cacheprovider tests/test_spare_coverage.py
     step lef_compare        python3 -m pytest -q -p no:cacheprovider tests/test_lef_compare.py tests/test_check_twins.py
+    step lowpower_scripts   python3 -m pytest -q -p no:cacheprovider tests/test_power_split.py tests/test_gate_duty.py \
+                                tests/test_gds_repro.py
 }
 
 # ---------------------------------------------------------------- function of release 1.0
@@ -121,26 +125,43 @@ flow_20() {
 }
 
 
+# ---------------------------------------------------------------- release 3.1 through placement
+# The bench on the 3.1 RTL, its lockstep run against 2.0 and its gating
+# check, then its flow through placement with the proof, the floorplan
+# and band checks and the early sign-off run.
+lowpower_31() {
+    step lowpower_function   signoff run signoff/mantella_fmu_low_power.toml --only lock,design,bench \
+                                 --out build/signoff/ci-lowpower-function -j "$THREADS"
+    step lowpower_lockstep   group_make LOWPOWER_LOCKSTEP_JOBS="$THREADS" LOWPOWER_LOCKSTEP_THREADS="$THREADS" lowpower-lockstep
+    step lowpower_gating     group_make GATING_THREADS="$THREADS" lowpower-gating
+    step lowpower_flow       group_make lowpower-place lowpower-equivalence
+    step lowpower_floorplan  group_make lowpower-check lowpower-band-placed
+    step lowpower_early      signoff run signoff/mantella_fmu_low_power.toml --early build/lowpower/flow/place/3_place.def \
+                                 --out build/signoff/ci-lowpower-early -j "$THREADS"
+}
+
+
 # ================================================================ thread split
 # The groups run side by side, each at its own fixed thread count. The
 # column is chosen by the cores that nproc gives (CI_CORES where CI must
-# share the machine), and its counts add up to those cores. Below 6 cores
+# share the machine), and its counts add up to those cores. Below 7 cores
 # the groups run one after another at all of them.
-#      group        15  8  6
+#      group        15  8  7
 SPLIT="
        function_10   2  1  1
-       function_11   3  2  1
+       function_11   2  1  1
        function_13   1  1  1
-       function_20   4  2  1
+       function_20   3  1  1
        flow_10       2  1  1
-       flow_20       3  1  1
+       flow_20       2  1  1
+       lowpower_31   3  2  1
 "
 cores=${CI_CORES:-$(nproc)}
 if [ "$cores" -ge 15 ]; then
     column=0
 elif [ "$cores" -ge 8 ]; then
     column=1
-elif [ "$cores" -ge 6 ]; then
+elif [ "$cores" -ge 7 ]; then
     column=2
 else
     column=serial
