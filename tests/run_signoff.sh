@@ -10,9 +10,9 @@ THREADS="${THREADS:-8}"
 SIGNOFF_THREADS="${SIGNOFF_THREADS:-12}"
 
 # Release 1.3 is built on 1.2, 1.2 on 1.1 and 1.1 on 1.0, so every run
-# builds all four, and releases 2.0 and 3.0 on the 1.3 sources. Only 3.0 is
-# signed off, with its exit criteria, unless --all asks for the checks and
-# sign-off of 1.0, 1.1, 1.2, 1.3 and 2.0 too.
+# builds all four, and releases 2.0, 3.0 and 3.1 on the 1.3 sources. Only
+# 3.1 is signed off, with its exit criteria, unless --all asks for the
+# checks and sign-off of 1.0, 1.1, 1.2, 1.3, 2.0 and 3.0 too.
 ALL=0
 if [ "${1:-}" = "--all" ]; then
     ALL=1
@@ -36,6 +36,12 @@ failures=()
 # six releases fit the disk.
 prune() {
     rm -rf "build/signoff/$1"/{drc,gatesim,activity,parasitics,layout,ir,mutants,coverage,power}
+}
+
+# The power report and activity of 3.0 stay for the power split of 3.1.
+prune_keep_power() {
+    rm -rf "build/signoff/$1"/{drc,gatesim,parasitics,layout,ir,mutants,coverage}
+    rm -rf "build/signoff/$1"/activity/{obj,flat.sv}
 }
 
 # step NAME COMMAND...: runs one step, its log in build/signoff-steps/NAME.log
@@ -345,6 +351,7 @@ fi
 # outline. Its build lies under build/compact/flow and is signed off with
 # its own configuration, limits and bump map. The lockstep run and the
 # changed-line mutants of 2.0 hold for its RTL, which is the grade's.
+if [ "$ALL" -eq 1 ]; then
 COMPACT=build/compact/flow
 COMPACT_CONFIG=signoff/mantella_fmu_compact.toml
 
@@ -354,10 +361,6 @@ step compact_classes     make THREADS="$THREADS" compact-classes
 step compact_spares      make THREADS="$THREADS" compact-spare-checks
 step compact_handoff     make THREADS="$THREADS" compact-views
 step compact_lef         make THREADS="$THREADS" compact-lef-compare compact-twins
-if [ "$ALL" -eq 0 ]; then
-step compact_lockstep    make THREADS="$THREADS" grade1200-lockstep grade1200-lockstep-bad
-step compact_mutants     make THREADS="$THREADS" grade1200-mutants
-fi
 
 # ---------------------------------------------------------------- floorplan, bumps, clocks and threshold voltages
 step compact_floorplan   make THREADS="$THREADS" compact-check compact-check-bad
@@ -399,6 +402,75 @@ step compact_criteria    python3 tests/exit_criteria.py --report build/signoff/m
                              --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
                              --chain $COMPACT/views/chain_check/{ss,ff}_verdict.txt
 cat "$LOGS/compact_criteria.log"
+prune_keep_power mantella_fmu_compact
+fi
+
+
+# ================================================================ release 3.1
+# The low-power release is the grade's RTL with register clock gates, in
+# the outline, pins, grid and bump map of 3.0. Its build lies under
+# build/lowpower/flow. Its RTL is compared with 2.0's cycle by cycle, its
+# gates are held to their open shares, and its power is split beside that
+# of 3.0 when a sign-off run of 3.0 is at hand.
+LOWPOWER=build/lowpower/flow
+LOWPOWER_CONFIG=signoff/mantella_fmu_low_power.toml
+LOWPOWER_RTL="$(python3 -c 'import json; print(" ".join(json.load(open("build/lowpower/src/design.json"))["files"]))' \
+                2>/dev/null)"
+
+# ---------------------------------------------------------------- function
+step lowpower_lockstep   make THREADS="$THREADS" lowpower-lockstep lowpower-lockstep-bad
+step lowpower_gating     make THREADS="$THREADS" lowpower-gating lowpower-gating-bad
+step lowpower_mutants    make THREADS="$THREADS" lowpower-mutants
+step lowpower_hold_check make THREADS="$THREADS" lowpower-eco-hold-check lowpower-eco-hold-check-bad
+
+# ---------------------------------------------------------------- layout, equivalence, spares and views
+step lowpower_flow       make THREADS="$THREADS" lowpower lowpower-final-equivalence lowpower-layout-picture
+step lowpower_spares     make THREADS="$THREADS" lowpower-spare-checks
+step lowpower_handoff    make THREADS="$THREADS" lowpower-views
+step lowpower_lef        make THREADS="$THREADS" lowpower-lef-compare lowpower-twins
+step lowpower_floorplan  make THREADS="$THREADS" lowpower-check lowpower-band-bad
+step lowpower_clocks     python3 flow/check_clocks.py --summary $LOWPOWER/eco/timing/func_slow_summary.txt \
+                             --clock clk hclk --max-insertion 350 --max-skew 80
+step lowpower_slvt       python3 flow/cell_report.py --def $LOWPOWER/final/mantella_fmu.def --lefs $LEFS --slvt-max 32
+
+# ---------------------------------------------------------------- simulations of the routed netlist
+step lowpower_xcheck     make THREADS="$THREADS" xcheck XCHECK_RTL="$LOWPOWER_RTL" \
+                             XCHECK_NETLIST=$LOWPOWER/final/mantella_fmu.v CHECK_DIR=build/lowpower/checks-routed
+step lowpower_scan_shift make THREADS="$THREADS" scan-shift SCAN_NETLIST=$LOWPOWER/final/mantella_fmu.v \
+                             SCAN_STITCH=$LOWPOWER/spares/stitch.txt CHECK_DIR=build/lowpower/checks-routed
+
+# ---------------------------------------------------------------- abutment, models and analyses
+step lowpower_twins      python3 flow/check_twins.py --lef $LOWPOWER/handoff/mantella_fmu.lef --macro mantella_fmu
+step lowpower_models     make -k THREADS="$THREADS" lowpower-model-check
+step lowpower_chain      make THREADS="$THREADS" lowpower-chain-check
+step lowpower_hold_budget make THREADS="$THREADS" lowpower-hold-budget
+step lowpower_chain_hops make THREADS="$THREADS" lowpower-chain-hops
+
+# ---------------------------------------------------------------- sign-off of 3.1
+lowpower_signoff() {
+    signoff run "$LOWPOWER_CONFIG" --out build/signoff/mantella_fmu_low_power -j "$SIGNOFF_THREADS" || return 1
+    [ "$(python3 -c 'import json; print(json.load(open("build/signoff/mantella_fmu_low_power/report.json"))["verdict"])')" = PASS ]
+}
+step lowpower_signoff    lowpower_signoff
+grep -E '^SIGNOFF ' "$LOGS/lowpower_signoff.log" | tail -n 1
+step lowpower_hold_offset make THREADS="$THREADS" lowpower-hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu_low_power
+if [ -f build/signoff/mantella_fmu_compact/power/instances.tsv ]; then
+step lowpower_power      python3 flow/lowpower/power_split.py build/signoff/mantella_fmu_compact \
+                             --compare build/signoff/mantella_fmu_low_power --labels 3.0 3.1 \
+                             --text build/lowpower/power/split_3.0_3.1.txt --json build/lowpower/power/split_3.0_3.1.json
+else
+step lowpower_power      python3 flow/lowpower/power_split.py build/signoff/mantella_fmu_low_power \
+                             --text build/lowpower/power/split_3.1.txt --json build/lowpower/power/split_3.1.json
+fi
+tail -n 30 "$LOGS/lowpower_power.log"
+
+# ---------------------------------------------------------------- exit criteria of 3.1
+MODELS=$LOWPOWER/views/model_check
+step lowpower_criteria   python3 tests/exit_criteria.py --report build/signoff/mantella_fmu_low_power/report.json \
+                             --twins "$LOGS/lowpower_twins.log" \
+                             --models $MODELS/{ss,tt,ff,shift_ss,shift_tt,shift_ff}_verdict.txt \
+                             --chain $LOWPOWER/views/chain_check/{ss,ff}_verdict.txt
+cat "$LOGS/lowpower_criteria.log"
 
 
 # ================================================================ testbench at other core clock periods

@@ -60,7 +60,7 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER_FLOW) RTL_FILES="$(LOWPOWER_RTL)" \
 LOWPOWER_VIEW_TARGETS = synth floorplan place spares cts route finish eco equivalence picture check handoff liberty \
                         model-check chain-check hold-budget chain-hops hold-offset
 
-.PHONY: lowpower $(addprefix lowpower-,$(LOWPOWER_VIEW_TARGETS))
+.PHONY: lowpower lowpower-spare-checks $(addprefix lowpower-,$(LOWPOWER_VIEW_TARGETS))
 
 lowpower: $(LOWPOWER_DESIGN)
 	$(LOWPOWER_MAKE) eco equivalence picture check
@@ -68,6 +68,9 @@ lowpower: $(LOWPOWER_DESIGN)
 
 $(addprefix lowpower-,$(LOWPOWER_VIEW_TARGETS)): lowpower-%: $(LOWPOWER_DESIGN)
 	$(LOWPOWER_MAKE) $*
+
+lowpower-spare-checks: $(LOWPOWER_DESIGN)
+	$(LOWPOWER_MAKE) grade1200-spare-coverage grade1200-spare-coverage-bad
 
 # ---------------------------------------------------------------- utilization band
 # 3.0 placed its cells at 5,895 um2 from 4,882 um2 of synthesis. The 3.1
