@@ -427,7 +427,7 @@ step lowpower_hold_check make THREADS="$THREADS" lowpower-eco-hold-check lowpowe
 step lowpower_flow       make THREADS="$THREADS" lowpower lowpower-final-equivalence lowpower-layout-picture
 step lowpower_spares     make THREADS="$THREADS" lowpower-spare-checks
 step lowpower_handoff    make THREADS="$THREADS" lowpower-views
-step lowpower_lef        make THREADS="$THREADS" lowpower-lef-compare lowpower-twins
+step lowpower_lef        make THREADS="$THREADS" lowpower-lef-compare lowpower-lef-compare-bad lowpower-twins
 step lowpower_floorplan  make THREADS="$THREADS" lowpower-check lowpower-band-bad
 step lowpower_clocks     python3 flow/check_clocks.py --summary $LOWPOWER/eco/timing/func_slow_summary.txt \
                              --clock clk hclk --max-insertion 350 --max-skew 80

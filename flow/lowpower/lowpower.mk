@@ -124,7 +124,7 @@ lowpower-flow-checks: lowpower-band-placed
 LOWPOWER_VIEWS = $(LOWPOWER_DIR)/views
 
 .PHONY: lowpower-band-placed lowpower-band-bad lowpower-flow-checks lowpower-views lowpower-release-views \
-        lowpower-lef-compare lowpower-twins lowpower-final-equivalence lowpower-layout-picture
+        lowpower-lef-compare lowpower-lef-compare-bad lowpower-twins lowpower-final-equivalence lowpower-layout-picture
 
 lowpower-views: lowpower-handoff
 	@mkdir -p $(LOWPOWER_VIEWS)
@@ -143,6 +143,18 @@ lowpower-release-views: lowpower-lef-compare lowpower-twins
 lowpower-lef-compare: lowpower-views
 	$(PYTHON) tests/lef_compare.py --reference views/3.0/$(DESIGN).lef --candidate $(LOWPOWER_VIEWS)/$(DESIGN).lef \
 	    | tee $(LOWPOWER_DIR)/lef_compare.txt
+
+# A copy of the 3.1 LEF with chain_w_valid moved one track up must fail the
+# comparison.
+lowpower-lef-compare-bad: lowpower-views
+	$(PYTHON) -c 'import re, sys; text = open(sys.argv[1]).read(); \
+	    pin = text.index("PIN chain_w_valid"); rect = text.index(" RECT ", pin) + 1; end = text.index(";", rect); \
+	    x0, y0, x1, y1 = map(float, text[rect + 4:end].split()); \
+	    open(sys.argv[2], "w").write(text[:rect] + f"RECT  {x0:g} {y0 + 0.048:g} {x1:g} {y1 + 0.048:g} " + text[end:])' \
+	    $(LOWPOWER_VIEWS)/$(DESIGN).lef $(LOWPOWER_DIR)/moved_pin.lef
+	@if $(PYTHON) tests/lef_compare.py --reference views/3.0/$(DESIGN).lef --candidate $(LOWPOWER_DIR)/moved_pin.lef \
+	    > $(LOWPOWER_DIR)/lef_compare_bad.txt; then echo "the moved pin was not found"; exit 1; \
+	else grep chain_w_valid $(LOWPOWER_DIR)/lef_compare_bad.txt; echo "a moved pin fails the comparison, as it must"; fi
 
 lowpower-twins: lowpower-views
 	$(PYTHON) flow/check_twins.py --lef $(LOWPOWER_VIEWS)/$(DESIGN).lef --macro $(DESIGN) | tee $(LOWPOWER_DIR)/twins.txt
