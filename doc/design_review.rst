@@ -1050,3 +1050,161 @@ of Section 6 and are listed in the following table.
      - The figures are corrected in Section 18 and in the comment of the
        derivative's settings.
      - reading
+
+8 Review of the low-power release's specification
+=================================================
+
+Section 19 of the design specification was read once against the
+requirements, the plan of the low-power release and its earlier findings
+(rows 23 to 26 of the plan's review, listed below), Section 18, the RTL
+change of 3.1, the workload measurements of 2.0 and 3.1, the power split
+of 3.0 and the flow settings and sign-off configuration of 3.1. No
+placement of the reviewed RTL had been made. One placement of an earlier
+version of the 3.1 RTL (before the chain's west gate and the loader's
+front gate enable were added) was made by ``make lowpower-place``, which
+was meant to stop after synthesis and the floorplan and reached the end of
+placement within seconds. Its folder was removed without being read. The
+review was therefore not strictly held before every placement of 3.1 RTL.
+
+The following cases were worked without fault. Every gate's enable was set
+against every event that writes its group (load, synchronous reset,
+abort, frame-start clear, the final pass's start, a core reset alone in
+mid-traffic and a fabric reset alone), and each equals or covers the load
+condition of 2.0, the ``~rst_n`` terms of the settings, engine copy,
+counter and best-distance gates and the ``load_start`` term of the
+counters included. The test-stage gate never stalls the Mahalanobis
+pipeline, since only stage 5 can hold an item while it is shut. The
+chain's west register is read only behind ``west_valid``, and the loader's
+front enable covers every way in which a beat reaches the front entry.
+The outputs traced (``res_data``, ``chain_e_data``, ``reg_rdata``) keep
+the load conditions of 2.0, every new enable is known after a two-cycle
+reset, and the SRAM views' internal power is 8 x 3.232 mW of clock alone.
+Two serious faults were found (rows 72 and 73), two of medium severity
+(rows 74 and 75) and four of low severity (rows 76 to 79). They continue
+the numbering of Section 7 and are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - 72
+     - The sign-off configuration of 3.1 named the routed layout of 3.0
+       (``layout`` under ``[vars]``), with the netlist of 3.1. A sign-off
+       run of a finished 3.1 build would have measured 3.0's layout, about
+       59.9 mW against the goal of 54.9 mW, and run setup, hold, IR drop,
+       DRC, LVS, slew and clocks on 3.0, with LVS pairing the 3.1 netlist
+       with the 3.0 GDS.
+     - high
+     - ``layout`` is ``$flow/final/mantella_fmu`` under 3.1's own build,
+       and a ``[frozen]`` table holds the ports, pins, pin order and
+       outline to the routed 3.0 DEF (row 79).
+     - the sign-off run of 3.1's release build
+   * - 73
+     - Section 19.8 counted 1.66 uW of clock pin power a gated flip-flop,
+       the whole clock pin row of 3.0 over the flip-flops clocked on every
+       edge. That row also holds the clock pins of flip-flops behind gates
+       already, and the units with none (gate unit 1.46, fetcher and
+       tracker 1.39, final pass 1.49, control 1.50 uW) are lower. The table
+       also counted 1,633 gated flip-flops in the gate unit, all its
+       flip-flops; 1,557 lie behind the new gates. Recounted, the clock
+       pin saving is about 3.4 mW, not 4.0 mW, and the listed items add up
+       to about 4.9 mW, under the 5.01 mW needed.
+     - high
+     - Section 19.4 gives each gate's saving at its unit's rate, with the
+       flip-flops behind it in the synthesized netlist, and Section 19.8
+       states that the listed items fall short of the goal and that the
+       release build's sign-off power report decides it.
+     - the sign-off power of the release build and its split beside 3.0's
+   * - 74
+     - ``make lowpower`` ran the flow's floorplan check with the target of
+       3.0 (67%), which fails a placed layout more than 3 points below it.
+       At the expected 63.7% the build would stop before the band check of
+       3.1 ran, which is row 26 of the plan's review again.
+     - medium
+     - The target of 3.1 is 66.2%, 2.5 points above its expected placed
+       figure as 3.0's was, so the flow's check holds it to 63.2 to 67.7%,
+       and the band check holds the placed and the routed layout to the
+       same band (Section 19.6).
+     - ``make lowpower`` (floorplan and band checks), ``make
+       lowpower-band-bad``
+   * - 75
+     - No check in Section 19 showed the SRAM views' power unchanged on
+       3.1, which row 23 asks for, and Section 19.7 cited a Section 19.12
+       that did not exist.
+     - medium
+     - The power split of 3.1 beside 3.0 fails if the views' internal
+       power differs from 3.0's 25.859 mW by more than 0.1% (seen to fail
+       at 25.0 mW), and Section 19.7 refers to the release build's figures.
+     - ``flow/lowpower/power_split.py --views-internal-mw`` in ``make
+       signoff``
+   * - 76
+     - The gating check as specified held only the new gates, while 3.1
+       changes two gates of 2.0: the datapath gate takes the array's tags
+       (952 to 1,048 bits) and the front gate's enable narrows.
+     - low
+     - Section 19.4 gives both gates' open shares in 2.0 and 3.1, and the
+       check holds all 90 gates to their 3.1 shares. One of its bad copies
+       opens the datapath gate in every cycle.
+     - ``make lowpower-gating``, ``make lowpower-gating-bad``
+   * - 77
+     - Four new gates (the fetcher's pending, row and row item gates and
+       the array's output gate) are open in about 62.5% of the cycles,
+       against the plan's rule of loads in well under half of the cycles.
+     - low
+     - Kept, and stated as an exception in Section 19.4: each saves 12 to
+       134 uW against about 1 uW for its own clock pin.
+     - the gating check's limits
+   * - 78
+     - Figures disagreed: the synthesis area was 4,636.8 um2 in Section
+       19.6 and 4,629 um2 in the band's settings, the lower edge was given
+       as half a point under 63.7% but set to 63.1%, Section 19.4 spoke of
+       one change to the old gates and gave two, and 15% of the measured
+       32.68 mW is 4.90 mW, while the locked 54.9 mW asks for 5.01 mW.
+     - low
+     - One set of figures from the last synthesis (4,636.8 um2, 63.7%),
+       the band of Section 19.6, two changes, and the goal stated as
+       15.3% of the measured cells and assumed SRAM power.
+     - reading of Section 19
+   * - 79
+     - The 3.1 configuration had no ``[frozen]`` table, so a moved pin
+       would be found only by the LEF comparison and not by sign-off.
+     - low
+     - ``[frozen]`` keeps ports, pins, pin order and outline against the
+       routed 3.0 DEF, which ``make signoff`` builds first.
+     - the sign-off run's frozen check, ``make lowpower-lef-compare-bad``
+
+The four findings of the review of the plan of 3.1 are covered as the
+following table gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 45 45
+
+   * - Plan row
+     - Finding
+     - Covered by
+   * - 23
+     - The power goal was met by the placeholder SRAM model alone.
+     - The SRAM clocks stay ungated, sign-off's ``power_mw`` goal of
+       54.9 mW on 3.1's own layout, and the power split that fails if the
+       views' internal power differs from 3.0's.
+   * - 24
+     - A gate at an SRAM clock pin fails the clock checks.
+     - No gate on the SRAM clocks. Sign-off's clock slew check and the
+       project's insertion and skew check on the routed 3.1 layout
+       (``flow/check_clocks.py``, 350 and 80 ps).
+   * - 25
+     - A gate driven by the load enable alone loses synchronous resets.
+     - Every enable covers the reset where the group has one. The lockstep
+       run against 2.0 over every locked and review run, with its bad copy
+       whose settings gate lacks ``~rst_n`` (caught by 5 of 15 runs), and
+       the four-state check on the routed netlist.
+   * - 26
+     - 3.0's utilization band leaves no room for gating.
+     - The band of 3.1 from its own cells (Section 19.6), held on the
+       placed and routed layouts, and ``make lowpower-band-bad``.

@@ -2561,9 +2561,13 @@ and frame-start clear. A group behind a gate keeps no hold multiplexer
 where the gate's enable is its only load condition. Groups of under 14
 flip-flops with their own enable stay on the free clock, since a gate's
 clock pin and enable logic cost about as much. The new gates are given in
-the following table, with the share of cycles in which the enable was true
-on the 2.0 RTL and the expected saving of clock pin power, bits times the
-closed share times 1.66 uW.
+the following table, with the flip-flops behind each in the synthesized
+3.1 netlist, the share of cycles in which its enable was true on the 2.0
+RTL, and the expected saving of clock pin power. The saving is the bits
+times the closed share times the clock pin power of a flip-flop clocked on
+every edge in the same unit of 3.0 (1.39 uW in the fetcher and tracker,
+1.46 uW in the gate unit, 1.49 uW in the final pass, 1.50 uW in control,
+and the gate unit's figure for the array and the chain).
 
 .. list-table::
    :header-rows: 1
@@ -2580,207 +2584,220 @@ closed share times 1.66 uW.
      - 90 each
      - ``accept & ~lm_frame_end & (lm_slot == s)``
      - 0.8 each
-     - 445
+     - 391
    * - ``u_gate.u_edge_gate``
      - box edges in pixels
-     - 76
+     - 60
      - ``accept``
      - 2.4
-     - 123
+     - 85
    * - ``u_gate.u_box_gate``
      - clipped box
      - 20
      - ``edge_take``
      - 2.4
-     - 32
+     - 28
    * - ``u_gate.u_walker_gate``
      - cell walker
      - 24
      - ``box_take | walker_issue``
      - 24.0
-     - 30
+     - 27
    * - ``u_gate.u_index_data_gate``
      - cell index word and tag
      - 26
      - ``index_read_valid``
      - 21.8
-     - 34
+     - 30
    * - ``u_gate.u_run_gate``
      - run of occupied cells
      - 19
      - ``cell_item``
      - 21.8
-     - 25
+     - 22
    * - ``u_gate.g_range[e].u_entry_gate``, e = 0 to 3
      - range queue entry e
      - 23 each
      - ``range_push & (range_write == e)``
      - 1.8 each
-     - 150
+     - 132
    * - ``u_gate.u_cursor_gate``
      - position cursor
      - 24
      - ``range_pop | cursor_to_end | cursor_issue``
      - 26.4
-     - 29
+     - 26
    * - ``u_gate.u_position_gate``
      - position word, centre, tag
      - 108
      - ``read_valid``
      - 24.2
-     - 136
+     - 120
    * - ``u_gate.u_terms_gate``
      - terms a, b and c
      - 48
      - ``test_valid[1]``
      - 24.2
-     - 60
+     - 53
    * - ``u_gate.u_test_gate``
      - five stage tags, both Mahalanobis tests
-     - 702
+     - 642
      - ``position_valid | test_valid[1] | ... | test_valid[4]``
      - 36.6
-     - 739
+     - 594
    * - ``u_gate.g_survivor[e].u_entry_gate``, e = 0 to 15
      - survivor queue entry e
      - 14 each
      - ``survivor_push & (survivor_write == e)``
      - 1.1 each
-     - 368
+     - 323
    * - ``u_fetch.u_item_gate``
      - survivor item
      - 22
      - ``take``
      - 31.3
-     - 25
+     - 21
    * - ``u_fetch.u_pending_gate``
      - read data cycle item
      - 26
      - ``item_valid``
      - 62.5
-     - 16
+     - 14
    * - ``u_fetch.u_row_gate``
      - row register
      - 256
      - ``pending_read``
      - 62.4
-     - 160
+     - 134
    * - ``u_fetch.u_row_item_gate``
      - row item and part
      - 24
      - ``pending_valid``
      - 62.5
-     - 15
+     - 13
    * - ``u_array.u_output_gate``
      - distance and its tag
      - 44
      - ``stage4_valid``
      - 62.5
-     - 27
+     - 24
    * - ``u_tracker.u_best_gate``
      - best and second best
      - 53
      - ``~rst_n | landmark_end | candidate``
      - 31.5
-     - 60
+     - 50
    * - ``u_tracker.u_end_gate``
      - landmark end
      - 64
      - ``dist_valid``
      - 31.3
-     - 73
+     - 61
    * - ``u_tracker.u_result_gate``
      - result and ratio test
      - 65
      - ``end_valid``
      - 2.4
-     - 105
+     - 88
    * - ``u_tracker.u_read_gate``
      - conflict read
      - 39
      - ``candidate``
      - 31.2
-     - 45
+     - 37
    * - ``u_tracker.u_merge_gate``
      - conflict merge
      - 95
      - ``read_valid``
      - 31.2
-     - 108
+     - 91
    * - ``u_tracker.u_write_gate``
      - conflict write word
      - 72
      - ``merge_valid``
      - 31.2
-     - 82
+     - 69
    * - ``u_final_pass.u_landmark_gate``
      - landmark counter and lookup
      - 17
      - ``final_start | issue``
      - 2.4
-     - 28
+     - 25
    * - ``u_final_pass.u_candidate_gate``
      - landmark result
      - 40
      - ``lookup_valid``
      - 2.4
-     - 65
+     - 58
    * - ``u_final_pass.u_check_gate``
      - conflict check
      - 40
      - ``candidate_valid``
      - 2.4
-     - 65
+     - 58
    * - ``u_final_pass.u_head_gate``
      - output record
      - 40
      - ``head_load``
      - 1.7
-     - 65
+     - 59
    * - ``u_final_pass.g_queue[e].u_entry_gate``, e = 0 to 3
      - record queue entry e
      - 40 each
      - ``queue_push & (queue_write == e)``
      - 0.0 each
-     - 266
+     - 238
    * - ``u_ctrl.u_read_data_gate``
      - register read data
      - 32
      - ``access & ~reg_write``
      - 0.1
-     - 53
+     - 48
    * - ``u_ctrl.u_settings_gate``
      - grid, threshold, ratio, ceiling, interrupt enable
      - 54
      - ``~rst_n | write_access``
      - 0.3
-     - 89
+     - 81
    * - ``u_ctrl.u_engine_settings_gate``
      - engine copies of the settings
      - 53
      - ``~rst_n | enter_load``
      - 0.3
-     - 88
+     - 79
    * - ``u_ctrl.g_counter[c].u_count_gate``, c = 0 to 4
      - counter c and its full flag
      - 21 each
      - ``~rst_n | load_start | (count_event[c] & ~count_full[c])``
      - 0.3, 2.7, 0.3, 31.4, 1.9
-     - 162
+     - 146
    * - ``u_chain.u_west_gate``
      - west input beat
      - 131
      - ``chain_w_valid``
      - 12.1
-     - 191
+     - 168
 
-The 30 gates of 2.0 stay as they were, with one change. The loader's front
-gate opened on every edge in which its entry was empty. A beat can reach
-that entry only from the back entry or in a cycle after ``kp_ready`` was
-high, so its enable gains the term ``kp_ready | back_valid``, both
-registers, and ``kp_valid`` stays off it. The distance array's four stage
-tags advance with the lanes and move onto the array's existing datapath
-gate.
+Four gates (the fetcher's pending, row and row item gates and the array's
+output gate) are open in 62.5% of the cycles, above the half that the plan
+set as the bound. They follow the matching phase, in which their groups
+load in nearly every cycle, and are kept because each still saves 12 to
+134 uW against about 1 uW for its own clock pin.
+
+The 30 gates of 2.0 stay, with two changes. The loader's front gate opened
+on every edge in which its entry was empty. A beat can reach that entry
+only from the back entry or in a cycle after ``kp_ready`` was high, so its
+enable gains the term ``kp_ready | back_valid``, both registers, and
+``kp_valid`` stays off it. The distance array's four stage tags (96 bits)
+advance with the lanes and move onto the array's existing datapath gate.
+The open shares of the changed gates are given in the following table.
+
+===========================  ======  ================  ==============
+Gate                         Bits    Open in 2.0 (%)   Open in 3.1 (%)
+===========================  ======  ================  ==============
+``u_loader.u_front_gate``    257     100.0             27.4
+``u_array.u_datapath_gate``  1,048   63.2 (952 bits)   63.2
+===========================  ======  ================  ==============
 
 Not gated are ``enable``, ``instance_number`` and ``engine_on`` of control
 (4 bits, which reset synchronously), the loader's header registers (whose
@@ -2820,13 +2837,16 @@ the same outline. Its synthesis has 27,974 cells of 4,636.8 um2 against
 buffers and repair took the cells from 4,882 to 5,895 um2, so 3.1 is
 expected at about 5,649 um2, or (5,649 + 13,654) / 30,316 = 63.7% with the
 macros. The band of 3.0 (64.0 to 68.5%) would fail that placement, and the
-outline is fixed. The band of 3.1 starts half a point below the expected
-placed figure, as that of 3.0 did, and keeps 3.0's upper edge for
-routability, so it runs from 63.1 to 68.5% on the placed and the routed
-layout. ``flow/lowpower/check_band.py`` holds both layouts to it in ``make
-lowpower``, and ``make lowpower-band-bad`` must see it fail the placed
-layout against the band of 3.0 and the routed layout against a band above
-it.
+outline is fixed. The utilization target of 3.1 lies 2.5 points above the
+expected placed figure, as that of 3.0 did (64.5 and 67.0%), at 66.2%. The
+flow's floorplan check then holds the placed layout to 63.2 to 67.7% and
+every later stage under 67.7%. The upper edge is 0.8 points below that of
+3.0, so 3.1 may not be placed more densely than 3.0 was allowed to be, and
+the expected routed figure, about 65.0%, lies 2.7 points under it.
+``flow/lowpower/check_band.py`` holds both the placed and the routed layout
+to 63.2 to 67.7% in ``make lowpower``, and ``make lowpower-band-bad`` must
+see it fail the placed layout against the band of 3.0 and the routed layout
+against a band above it.
 
 19.7 Clock tree
 ---------------
@@ -2839,24 +2859,32 @@ The gated branch below a gate then stops with it and is short enough for
 the tree builder to balance. The buffer list and skew target of 3.0 are
 kept, so the tree has no larger buffers than 3.0's, and the limits stay an
 insertion of at most 350 ps and a skew of at most 80 ps at SS. The tree's
-power in 3.0 is 3.62 mW, and that of 3.1 is given beside it in Section
-19.12.
+power in 3.0 is 3.62 mW, and that of 3.1 is given beside it with the
+figures of its release build.
 
 19.8 Power budget and recovery
 ------------------------------
 
-The cells' part must fall from 20.98 to at most 15.97 mW, by 5.01 mW. The
-expected savings are these:
+The cells' part must fall from 20.98 to at most 15.97 mW, by 5.01 mW, which
+is 15.3% of the 32.68 mW of cells and assumed SRAM power. The expected
+savings are these:
 
-- about 4.0 mW of clock pin power behind the 60 new gates, on the 3,065
+- about 3.4 mW of clock pin power behind the 60 new gates, on the 2,989
   flip-flops of the table of Section 19.4,
-- the input capacitance of those clock pins and the tree's leaf buffers
-  below closed gates, of the order of 0.7 mW,
-- the loader's front register and header logic and the chain's west
-  register, which no longer follow the toggling pins between beats, about
-  0.8 mW. The front gate's enable is true in 27.4% of the cycles on the
-  2.0 RTL, against 100% before, which alone is 0.31 mW of clock pins,
+- 0.26 mW of clock pins behind the loader's front gate, whose enable is
+  true in 27.4% of the cycles against 100% before,
+- the input capacitance of the gated clock pins and the tree's leaf
+  buffers below closed gates, of the order of 0.7 mW,
+- the data of the loader's front register and header logic and of the
+  chain's west register, which no longer follow the toggling pins between
+  beats, about 0.5 mW,
 - the hold multiplexers taken out, and power recovery in the flow.
+
+The listed items add up to about 4.9 mW, under the 5.01 mW needed, so the
+goal rests on the last item and on the tree, which only a layout measures.
+The release build is judged by its sign-off power report, and a miss after
+three different, well-founded attempts stays listed with its figure and
+cause.
 
 The flow makes cells smaller on paths that keep their setup margin, after
 the clock tree's repair and again after the routed repair
@@ -2900,7 +2928,16 @@ configuration. The other checks of 3.1 are these:
   pin's place fixed (it must fail on a moved pin), the twin check, and the
   feed points written from the routed DEF, which must equal those of 3.0,
 - the hold pass at FF alone after the routed ECO, which ends by timing
-  setup, slew and capacitance at SS and fails on a violation.
+  setup, slew and capacitance at SS and fails on a violation,
+- the split of 3.1's sign-off power report beside that of 3.0, which fails
+  if the SRAM views' internal power differs from 3.0's 25.859 mW by more
+  than 0.1%, so that the whole saving is shown to lie in the cells,
+- the clock check of insertion (at most 350 ps) and skew (at most 80 ps)
+  at SS over every register and SRAM clock pin, and sign-off's clock slew
+  check, with the SRAM clocks ungated.
+
+The gating check holds the 30 gates of 2.0 as well as the new ones, each
+to its open share on 3.1 with 0.5 points of tolerance.
 
 19.11 What does not change
 --------------------------

@@ -11,12 +11,20 @@ patience = 3
 # pins and bump map of 3.0. Its routed build stands under build/lowpower/flow.
 [vars]
 flow   = "build/lowpower/flow"
-layout = "build/compact/flow/final/mantella_fmu"
+layout = "$flow/final/mantella_fmu"
 
 [files]
 synth = "$flow/synth/mantella_fmu.v"
 def   = "$layout.def"
 gds   = "$layout.gds"
+
+# ---------------------------------------------------------------- frozen interface
+# Release 3.1 is a drop-in for a 3.0 array, so its outline, ports, pins and
+# pin order are those of the routed 3.0 layout. Everything inside may change.
+[frozen]
+start  = "build/compact/flow/final/mantella_fmu.def"
+keep   = ["ports", "pins", "pin_order", "outline"]
+reason = "release 3.1 replaces release 3.0 in its four-instance array, whose abutment, bumps and top-level wiring stay as they are"
 
 # ---------------------------------------------------------------- released views
 # The LEF and the Liberty models of release 3.1, as committed, against those

@@ -55,7 +55,7 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER_FLOW) RTL_FILES="$(LOWPOWER_RTL)" \
                 ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN) ECO_HOLD_MARGIN=$(GRADE1200_ECO_HOLD_MARGIN) \
                 ECO_FAST_HOLD_SCRIPT=flow/lowpower/eco_hold.tcl ECO_FAST_HOLD_MARGIN=7 GDS_NO_TIMESTAMPS=1 \
                 ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl CHAIN_PERIOD=833.3 \
-                $(COMPACT_SETTINGS) $(COMPACT_SPARES)
+                $(COMPACT_SETTINGS) $(COMPACT_SPARES) UTILIZATION_TARGET=$(LOWPOWER_UTILIZATION)
 
 LOWPOWER_VIEW_TARGETS = synth floorplan place spares cts route finish eco equivalence picture check handoff liberty \
                         model-check chain-check hold-budget chain-hops hold-offset
@@ -74,10 +74,13 @@ lowpower-spare-checks: $(LOWPOWER_DESIGN)
 
 # ---------------------------------------------------------------- utilization band
 # 3.0 placed its cells at 5,895 um2 from 4,882 um2 of synthesis. The 3.1
-# synthesis has 4,629 um2, so its placed cells come to about 5,641 um2, or
-# 63.65% with the macros (specification, Section 19.6). The band starts
-# half a point below that and keeps the upper edge of 3.0 for routability.
-LOWPOWER_BAND      = 63.1 68.5
+# synthesis has 4,637 um2, so its placed cells come to about 5,649 um2, or
+# 63.7% with the macros (specification, Section 19.6). The target lies 2.5
+# points above that, as 3.0's did, and the flow's floorplan check then
+# holds the placed layout to 63.2 to 67.7% and every stage under 67.7%.
+# The band check holds the placed and routed layouts to the same band.
+LOWPOWER_UTILIZATION = 66.2
+LOWPOWER_BAND      = 63.2 67.7
 LOWPOWER_BAD_BAND  = 64.0 68.5
 LOWPOWER_BAND_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 

@@ -861,6 +861,8 @@ def main():
                         help="slew at which the clock pin energy tables are read")
     parser.add_argument("--text", type=pathlib.Path, help="write the printed table here too")
     parser.add_argument("--json", type=pathlib.Path, help="write the split here as JSON")
+    parser.add_argument("--views-internal-mw", type=float,
+                        help="internal power that every folder's SRAM views must have, e.g. 25.859 of 3.0")
     arguments = parser.parse_args()
 
     try:
@@ -882,6 +884,17 @@ def main():
     if failed:
         text += "\n" + "\n".join(f"FAIL  {item['check']}: {item['found_mw']:.4f} mW against "
                                  f"{item['report_mw']:.4f} mW in report.json" for item in failed) + "\n"
+
+    # The views charge every clock edge alike, so their internal power is a
+    # constant of the clock and the run, whatever the cells do.
+    if arguments.views_internal_mw is not None:
+        for result in results:
+            found = result["views_mw"]["internal"]
+            held = abs(found - arguments.views_internal_mw) <= 0.001 * arguments.views_internal_mw
+            text += (f"{'PASS' if held else 'FAIL'}  SRAM views' internal power {found:.3f} mW against "
+                     f"{arguments.views_internal_mw:.3f} mW (0.1%) in {result['folder']}\n")
+            if not held:
+                failed.append(result)
     print(text, end="")
     if failed:
         print("nothing written")
