@@ -71,7 +71,8 @@ SPARES_DB      = $(SPARES_DIR)/3_spares.odb
 SPARES_DEF     = $(SPARES_DIR)/3_spares.def
 SPARES_NETLIST = $(SPARES_DIR)/3_spares.v
 SPARES_STAMP   = $(SPARES_DIR)/inputs.sha256
-SPARES_FILES   = tools/stage.tcl flow/grade1200/spares.tcl flow/grade1200/spare_plan.py flow/views.tcl \
+SPARES_SCRIPT ?= flow/grade1200/spares.tcl
+SPARES_FILES   = tools/stage.tcl $(SPARES_SCRIPT) flow/grade1200/spare_plan.py flow/views.tcl \
                  $(GRADE1200_DECAP_GROWTH)
 SPARES_VARS    = $(LAYOUT_VERSION) $(GRADE1200_SPARE_GRID) $(GRADE1200_SPARE_CELLS) $(GRADE1200_SPARE_TIE) \
                  $(GRADE1200_SPARE_TIE_LOADS) $(GRADE1200_SPARE_DISTANCE) $(GRADE1200_SPARE_FLOP_DISTANCE) \
@@ -101,7 +102,7 @@ $(SPARES_STAMP): $(PLACE_DB) FORCE
 
 $(SPARES_DB): $(SPARES_STAMP)
 	$(call run,$(SPARES_DIR)/spares.log,env STAGE_DIR=$(SPARES_DIR) INPUT_DB=$(PLACE_DB) $(SPARES_SETTINGS) \
-	    $(call layout,flow/grade1200/spares.tcl))
+	    $(call layout,$(SPARES_SCRIPT)))
 	@grep -E '^(spare|decap|coverage pass)' $(SPARES_DIR)/spares.log
 	$(PYTHON) flow/cell_report.py --def $(SPARES_DEF) --lefs $(CELL_LEFS) $(MACRO_LEFS) \
 	    --slvt-max $(SLVT_MAX_PCT) | tee $(SPARES_DIR)/cell_report.txt

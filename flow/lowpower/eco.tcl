@@ -56,10 +56,10 @@ repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
 
 # Cells with slack to spare are made smaller on the extracted wires, with
 # no change of threshold voltage, and setup is repaired again behind them.
-report_power
+report_power -corner slow
 repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_vt_swap
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-report_power
+report_power -corner slow
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use $hold_buffers

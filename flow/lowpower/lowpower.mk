@@ -55,7 +55,7 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER_FLOW) RTL_FILES="$(LOWPOWER_RTL)" \
                 ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN) ECO_HOLD_MARGIN=$(GRADE1200_ECO_HOLD_MARGIN) \
                 ECO_FAST_HOLD_SCRIPT=flow/lowpower/eco_hold.tcl ECO_FAST_HOLD_MARGIN=7 GDS_NO_TIMESTAMPS=1 \
                 ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl CHAIN_PERIOD=833.3 \
-                $(COMPACT_SETTINGS) $(COMPACT_SPARES) UTILIZATION_TARGET=$(LOWPOWER_UTILIZATION)
+                $(COMPACT_SETTINGS) $(COMPACT_SPARES) SPARES_SCRIPT=flow/lowpower/spares.tcl UTILIZATION_TARGET=$(LOWPOWER_UTILIZATION)
 
 LOWPOWER_VIEW_TARGETS = synth floorplan place spares cts route finish eco equivalence picture check handoff liberty \
                         model-check chain-check hold-budget chain-hops hold-offset
