@@ -53,13 +53,6 @@ foreach inst [$block getInsts] {
 }
 global_route -start_incremental
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-
-# Cells with slack to spare are made smaller on the extracted wires, with
-# no change of threshold voltage, and setup is repaired again behind them.
-report_power -corner slow
-repair_timing -recover_power 100 -setup_margin $::env(ECO_SETUP_MARGIN) -skip_vt_swap
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-report_power -corner slow
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) {*}$::env(ECO_HOLD_OPTIONS)
 set_dont_use $hold_buffers
@@ -85,27 +78,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# A resized cell keeps its nets' pin names but not their shapes or places,
-# so every net of a new or resized cell is routed again too.
-set resized {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-        dict set resized $name 1
-    }
-}
-proc touches {net cells} {
-    foreach iterm [$net getITerms] {
-        if {[dict exists $cells [[$iterm getInst] getName]]} { return 1 }
-    }
-    return 0
-}
-
 set rerouted 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} continue
     set name [$net getName]
-    if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net] && ![touches $net $resized]} continue
+    if {[dict exists $pins $name] && [dict get $pins $name] eq [net_pins $net]} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
     incr rerouted

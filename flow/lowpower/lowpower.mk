@@ -47,6 +47,29 @@ ifeq ($(BUILD),build/flow)
 LOWPOWER_FLOW  = $(LOWPOWER_DIR)/flow
 LOWPOWER_FINAL = $(LOWPOWER_FLOW)/final/$(DESIGN)
 
+# ---------------------------------------------------------------- trial
+# A first build without spares and decap runs through the tree and the
+# route, to measure what the tree and repair add in each decap tile of
+# 3.1's own placement. The gated registers take hold cells where 3.0 had
+# none, so 3.0's reserve does not fit 3.1.
+LOWPOWER_TRIAL  = $(LOWPOWER_DIR)/trial/flow
+LOWPOWER_GROWTH = flow/lowpower/spare_growth.txt
+
+LOWPOWER_TRIAL_MAKE = $(MAKE) BUILD=$(LOWPOWER_TRIAL) RTL_FILES="$(LOWPOWER_RTL)" \
+                      SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc \
+                      SDC_DIR=$(GRADE1200_SDC_DIR) SETUP_MARGIN=$(GRADE1200_SETUP_MARGIN) \
+                      HOLD_MARGIN=$(GRADE1200_HOLD_MARGIN) CTS_SCRIPT=flow/lowpower/cts.tcl \
+                      $(COMPACT_SETTINGS) UTILIZATION_TARGET=$(LOWPOWER_UTILIZATION)
+
+.PHONY: lowpower-trial lowpower-growth
+
+lowpower-trial: $(LOWPOWER_DESIGN)
+	$(LOWPOWER_TRIAL_MAKE) place check picture cts grade1200-global route
+
+lowpower-growth: lowpower-trial
+	$(PYTHON) flow/grade1200/spare_reserve.py --placed $(LOWPOWER_TRIAL)/place/3_place.def \
+	    --routed $(LOWPOWER_TRIAL)/route/5_route.def --lefs $(CELL_LEFS) $(MACRO_LEFS) --table $(LOWPOWER_GROWTH)
+
 LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER_FLOW) RTL_FILES="$(LOWPOWER_RTL)" \
                 SYNTH_SDC=$(GRADE1200_SDC_DIR)/func.sdc LAYOUT_SDC=$(GRADE1200_SDC_DIR)/layout.sdc \
                 SDC_DIR=$(GRADE1200_SDC_DIR) VIEWS_SDC=$(GRADE1200_SDC_DIR)/views.sdc \
@@ -55,7 +78,7 @@ LOWPOWER_MAKE = $(MAKE) BUILD=$(LOWPOWER_FLOW) RTL_FILES="$(LOWPOWER_RTL)" \
                 ECO_SETUP_MARGIN=$(GRADE1200_ECO_MARGIN) ECO_HOLD_MARGIN=$(GRADE1200_ECO_HOLD_MARGIN) \
                 ECO_FAST_HOLD_SCRIPT=flow/lowpower/eco_hold.tcl ECO_FAST_HOLD_MARGIN=7 GDS_NO_TIMESTAMPS=1 \
                 ABSTRACT_SCRIPT=flow/grade1200/abstract.tcl CHAIN_PERIOD=833.3 \
-                $(COMPACT_SETTINGS) $(COMPACT_SPARES) SPARES_SCRIPT=flow/lowpower/spares.tcl UTILIZATION_TARGET=$(LOWPOWER_UTILIZATION)
+                $(COMPACT_SETTINGS) $(COMPACT_SPARES) GRADE1200_DECAP_GROWTH=$(LOWPOWER_GROWTH) SPARES_SCRIPT=flow/lowpower/spares.tcl UTILIZATION_TARGET=$(LOWPOWER_UTILIZATION)
 
 LOWPOWER_VIEW_TARGETS = synth floorplan place spares cts route finish eco equivalence picture check handoff liberty \
                         model-check chain-check hold-budget chain-hops hold-offset
