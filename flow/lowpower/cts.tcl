@@ -191,11 +191,9 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 # Cells on paths with slack to spare are made smaller, never given another
 # threshold voltage. The setup repair then takes back any end that the
 # recovery left under the margin.
-report_power -corner slow
 repair_timing -recover_power 100 -setup_margin $::env(SETUP_MARGIN) -skip_vt_swap
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-report_power -corner slow
 unset_dont_use $hold_buffers
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN) {*}$::env(HOLD_OPTIONS)
 set_dont_use $hold_buffers
