@@ -89,6 +89,24 @@ mantella_fmu_eco1,setup_slack_ns,0.031493
 mantella_fmu_eco1,synth_cells,30572
 mantella_fmu_eco1,timed_endpoints,36866
 mantella_fmu_eco1,wire_length_um,417189
+mantella_fmu_low_power,bench_lane_cycles_per_candidate,65.82
+mantella_fmu_low_power,bench_lane_cycles_per_candidate_bound,66.2
+mantella_fmu_low_power,bench_match_end_ns,9024.2
+mantella_fmu_low_power,bench_match_start_ns,3341.9
+mantella_fmu_low_power,bench_typical_lane_cycles_per_candidate,133.13
+mantella_fmu_low_power,cell_area_um2,5939.95
+mantella_fmu_low_power,core_area_um2,30316.5
+mantella_fmu_low_power,die_area_um2,31120.1
+mantella_fmu_low_power,excepted_endpoints,728
+mantella_fmu_low_power,exceptions,14
+mantella_fmu_low_power,hold_slack_ns,0.005918
+mantella_fmu_low_power,max_delays_ns,0.8333
+mantella_fmu_low_power,period_ns,0.8333
+mantella_fmu_low_power,power_mw,51.8534
+mantella_fmu_low_power,setup_slack_ns,0.021224
+mantella_fmu_low_power,synth_cells,27974
+mantella_fmu_low_power,timed_endpoints,37116
+mantella_fmu_low_power,wire_length_um,415445
 mantella_fmu_metal3,bench_lane_cycles_per_candidate,65.82
 mantella_fmu_metal3,bench_lane_cycles_per_candidate_bound,66.2
 mantella_fmu_metal3,bench_match_end_ns,10131.1
