@@ -459,10 +459,10 @@ grep -E '^SIGNOFF ' "$LOGS/lowpower_signoff.log" | tail -n 1
 step lowpower_hold_offset make THREADS="$THREADS" lowpower-hold-offset SIGNOFF_RUN=build/signoff/mantella_fmu_low_power
 if [ -f build/signoff/mantella_fmu_compact/power/instances.tsv ]; then
 step lowpower_power      python3 flow/lowpower/power_split.py build/signoff/mantella_fmu_compact \
-                             --compare build/signoff/mantella_fmu_low_power --labels 3.0 3.1 --views-internal-mw 25.859 \
+                             --compare build/signoff/mantella_fmu_low_power --labels 3.0 3.1 --views-internal-mw 25.859 --clock-slew-ps 10 \
                              --text build/lowpower/power/split_3.0_3.1.txt --json build/lowpower/power/split_3.0_3.1.json
 else
-step lowpower_power      python3 flow/lowpower/power_split.py build/signoff/mantella_fmu_low_power --views-internal-mw 25.859 \
+step lowpower_power      python3 flow/lowpower/power_split.py build/signoff/mantella_fmu_low_power --views-internal-mw 25.859 --clock-slew-ps 10 \
                              --text build/lowpower/power/split_3.1.txt --json build/lowpower/power/split_3.1.json
 fi
 tail -n 30 "$LOGS/lowpower_power.log"
