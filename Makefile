@@ -376,3 +376,4 @@ include flow/lowpower/eco_hold_check.mk
 include tests/lockstep/lockstep.mk
 include tests/lockstep/lowpower.mk
 include tests/gating/gating.mk
+include tests/mutants_lowpower.mk
