@@ -479,3 +479,77 @@ Sign-off                            SIGNOFF PASS, also with the release bars
 - The pin-strap check of 3.0 finds six pins within their layer's spacing
   of a power strap in the floorplans of 1.0 and of 2.0. Those releases
   route and pass sign-off, and stay as released.
+
+7 Release 3.1
+=============
+
+7.1 Changes
+-----------
+
+Release 3.1 is the low-power release of 3.0, for a chip that keeps the
+four-instance array of 3.0 and the 1.2 GHz core clock with a smaller power
+budget. It is a drop-in for a 3.0 array. The outline, every pin's name,
+layer, width and place, the pin order, the chain twins and the 6 x 3 bump
+map are those of 3.0 (``make lowpower-lef-compare lowpower-twins``), and
+every port behaves cycle for cycle as in 2.0 and 3.0 (``make
+lowpower-lockstep``). It is built by ``make lowpower`` (Mantella-FMU Design
+Specification, Section 19):
+
+- 60 new register clock gates in the gate unit, fetcher, tracker, final
+  pass, control, distance array and chain, chosen from the workload's
+  measured duties, each enable covering every event that writes its group,
+  the reset included, and each taking the scan enable on its test input.
+  The loader's front gate shuts while no beat can arrive, and the array's
+  stage tags move onto its datapath gate. The SRAM clocks stay ungated.
+- A utilization target of 66.2% from 3.1's own cells, with the band of
+  63.2 to 67.7% on the placed and routed layouts.
+- Clock gates moved to the centre of their registers before the tree.
+- Spare flip-flops kept at their clusters, and a decap reserve sized on
+  3.1's own trial build (run r23).
+- A hold pass at FF alone after the routed ECO that ends by checking
+  setup, slew and capacitance at SS and fails on a violation.
+- A GDS written without dates, so that two builds of one layout are
+  byte-identical.
+
+The LEF and the Liberty models of both modes at SS, TT and FF are committed
+under ``views/3.1``. The Liberty models have the pins, timing arcs and
+tables of 3.0's (1,366 timing groups and 3,636 tables in each model), with
+values of their own, since the clock tree and the cells behind the ports
+are new.
+
+7.2 Figures
+-----------
+
+The release build is run r24. The figures are given in the following
+table.
+
+==================================  ==============================================
+Figure                              Run r24
+==================================  ==============================================
+Power at TT, workload               51.85 mW (estimate), against 59.91 mW of 3.0
+The cells' part of the power        12.91 mW, against 20.98 mW of 3.0
+Setup at SS, functional             +21.2 ps
+Hold at SS and FF                   +20.6 ps, +5.9 ps
+Hold at FF in the flow              +8.1 ps, above the 7 ps margin
+Setup at SS, scan shift             +275.7 ps
+``clk`` insertion and skew at SS    241.1 to 282.8 ps, 41.7 ps
+Static IR drop, VSS and VDD         1.47%, 1.15% (estimate)
+Utilization, placed and routed      63.6%, 65.0%
+SLVT share                          16.1%
+Placed cells                        34,338, of which 822 spares
+Lane-cycles a candidate             65.82
+==================================  ==============================================
+
+7.3 Open items
+--------------
+
+- The power recovery by downsizing changed no cell. The tool took its
+  changes back after the tree and after the routed repair, and the second
+  was taken out because it left two routed nets without parasitics.
+- Sign-off's hold at FF, +5.9 ps on the SRAM write data inputs, is below
+  the flow's +8.1 ps. The flow reads those inputs up to 4.2 ps better,
+  which was not traced further (run r24, Section 5).
+- The GDS of releases 1.0 to 3.0 carries the dates of its writing, so two
+  builds of one of those layouts differ in the dates of the library and
+  its cells alone. Their scripts stay as released.
+- No dynamic drop analysis was run.

@@ -2945,3 +2945,35 @@ to its open share on 3.1 with 0.5 points of tolerance.
 Release 3.1 changes no register, port behaviour, clock, limit or pin of
 3.0, and no SRAM clock. Releases 1.0 to 3.0 keep their RTL, layouts, views
 and figures, and stay buildable with their results unchanged.
+
+19.12 Figures
+-------------
+
+The release build of 3.1 is run r24. Its sign-off run passed every check,
+and its figures against the targets of this section are given in the
+following table, with those of 3.0 (run r21).
+
+==================================  ==================  ==================  ==================
+Figure                              Target              Release 3.0         Release 3.1
+==================================  ==================  ==================  ==================
+``power_mw`` at TT, workload        54.9 mW             59.91 mW            51.85 mW
+The cells' part                     15.97 mW            20.98 mW            12.91 mW
+Setup at SS, functional             0 ps                +50.6 ps            +21.2 ps
+Hold at FF, sign-off                0 ps                +4.8 ps             +5.9 ps
+Hold at FF in the flow              7 ps                +7.7 ps             +8.1 ps
+``clk`` insertion and skew at SS    350 ps, 80 ps       224.2-259.9, 35.7   241.1-282.8, 41.7
+Clock tree power                    none                3.62 mW             2.57 mW
+Utilization, placed and routed      63.2 to 67.7%       64.5%, 65.8%        63.6%, 65.0%
+Static IR drop, VSS and VDD         3% per rail         1.55%, 1.19%        1.47%, 1.15%
+Decap                               charge rule         85.1 pF             85.6 pF
+SLVT share                          32%                 12.2%               16.1%
+Lane-cycles a candidate             66                  65.82               65.82
+==================================  ==================  ==================  ==================
+
+The cells' part fell by 8.07 mW, against the 4.9 mW that Section 19.8
+listed. The clock pins behind the gates gave 3.64 mW, the tree 1.06 mW and
+the combinational cells 2.88 mW, of which 0.65 mW in hold buffers and
+0.65 mW in repair buffers. The power recovery by downsizing changed no
+cell (run r24, Section 2). The SRAM views' internal power is 25.859 mW in
+both releases. The power and the drop rest on the abstract SRAM views and
+are estimates.
