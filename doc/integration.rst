@@ -598,3 +598,67 @@ instance of its own. The bump maps differ too. A 2.0 instance takes its own
 7 x 4 map over its own outline (columns at x = 19.59 + 40 i um, rows at
 y = 9.795 + 40 j um, ``VSS`` at the south-west site), and a 3.0 instance
 the map of Section 12.3.
+
+13 Release 3.1
+==============
+
+13.1 Design
+-----------
+
+Release 3.1 is the low-power release of 3.0, with register clock gates in
+its RTL and a new placement, clock tree, spare plan, decap and routing
+inside the outline of 3.0 (Mantella-FMU Design Specification, Section 19).
+Its sign-off configuration is ``signoff/mantella_fmu_low_power.toml``. It is
+a drop-in for a 3.0 array: the top's floorplan, bumps, wiring and array of
+Section 12 stay as they are when 3.1 instances replace 3.0 instances.
+
+The LEF of 3.1 under ``views/3.1`` is that of 3.0 in every pin's name,
+direction, layer, width, depth, side and place and in the pin order, with
+the same outline, supply pins and 133 chain twins. ``make
+lowpower-release-views`` compares it with the LEF of 3.0 with the pin
+places fixed before it copies the views. The bump map and feed points of
+Section 12.3 hold unchanged, and those written from the routed 3.1 layout
+equal those of 3.0. Every port behaves cycle for cycle as in 3.0 and 2.0.
+
+13.2 Timing models
+------------------
+
+The Liberty models of both modes at SS, TT and FF have the pins, timing
+arcs and tables of the 3.0 models, 1,366 timing groups and 3,636 tables in
+each, with values of their own. The clock insertion at SS is 241.1 to
+282.8 ps against 224.2 to 259.9 ps in 3.0, and the port arcs, which count
+from the clock pin, take their values from the new tree. The top's timing
+and its chain hops must be run again on the 3.1 models. The chain paths between
+two abutted 3.1 models are given in the following table (run r24), with
+those of 3.0.
+
+==============================  ==============  ==============
+Chain paths                     Release 3.0     Release 3.1
+==============================  ==============  ==============
+Setup at SS                     +448.95 ps      +436.86 ps
+Hold at SS                      +158.92 ps      +131.95 ps
+Hold at FF                      +70.78 ps       +53.73 ps
+==============================  ==============  ==============
+
+13.3 Power
+----------
+
+The power of one instance at TT over the workload run, from the sign-off
+power reports of runs r21 and r24, is given in the following table. The
+SRAM rows rest on the abstract SRAM views and on the SRAM power that the
+requirements assume, and are estimates. The views charge every clock edge
+of every macro alike, which a compiler memory, which stops its internal
+clock when its ``ce`` is low, would not.
+
+==========================================  ==============  ==============
+Power at TT, workload                       Release 3.0     Release 3.1
+==========================================  ==============  ==============
+Standard cells                              20.98 mW        12.91 mW
+SRAM views (estimate)                       27.23 mW        27.25 mW
+Assumed SRAM power (estimate)               11.70 mW        11.70 mW
+One instance                                59.91 mW        51.85 mW
+Four instances                              239.6 mW        207.4 mW
+==========================================  ==============  ==============
+
+Each rail of a 3.1 instance carries about 74 mA at 0.7 V, 8.2 mA a bump,
+against about 85.6 mA and 9.5 mA in 3.0.
