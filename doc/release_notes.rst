@@ -442,8 +442,9 @@ under ``views/3.0``.
 The release build is run r21, at commit ``5a99ad1``. Run r22, one ``make
 signoff-all`` on a clean checkout of commit ``510c945``, built 1.0 to 3.0
 and gave SIGNOFF PASS for all six configurations with 23 of 23 exit
-criteria each, and its 3.0 DEF is that of r21, byte for byte. The figures
-of run r21 are given in the following table.
+criteria each, and its 3.0 DEF is that of r21, byte for byte. The landing
+of 3.0 passed CI in 464 s, as that landing reported it. The figures of run
+r21 are given in the following table.
 
 ==================================  ==============================================
 Figure                              Run r21

@@ -99,8 +99,8 @@ equivalent to the 3.1 RTL, the scan shift passes through all 16 chains,
 the four-state check passes, the LEF matches that of 3.0 with every pin's
 place fixed (a copy with ``chain_w_valid`` moved one track fails it), the
 twins are 133 with none mismatched, and the feed points written from the
-routed DEF equal those of 3.0. The run with ``--release`` is given in
-Section 6.
+routed DEF equal those of 3.0. The run with ``--release`` ended ``SIGNOFF
+PASS mantella_fmu_low_power: 31 passed``, the record check included.
 
 4 Power
 =======
