@@ -180,6 +180,9 @@ flow leaves sign-off's hold at +5.9 ps, above its limit of 0 ps.
 The power recovery by downsizing, which the specification asks for after
 the tree and after the routed repair, changed no cell: the tool took its
 changes back in both stages, and the second was then taken out. The cells'
-part still fell below the goal. The GDS of 3.1 is written without dates
+part still fell below the goal. The spare stage sizes the decap by the
+charge rule on the flow's own activity estimate, as in 3.0, not on the
+13% lower current that 3.1's sign-off measured, so the 85.6 pF are sized
+for a current above 3.1's. The GDS of 3.1 is written without dates
 (``GDS_NO_TIMESTAMPS=1``), and its bytes are compared with a clean
 rebuild's in run r25. No dynamic drop analysis was run.
