@@ -2970,8 +2970,11 @@ SLVT share                          32%                 12.2%               16.1
 Lane-cycles a candidate             66                  65.82               65.82
 ==================================  ==================  ==================  ==================
 
-The cells' part fell by 8.07 mW, against the 4.9 mW that Section 19.8
-listed. The clock pins behind the gates gave 3.64 mW, the tree 1.06 mW and
+The enables of the 90 gates keep at least +80.0 ps of setup at SS, on the
+final pass's queue gates from ``res_ready``, and +31.7 ps of hold at FF, on
+the chain's west gate from ``chain_w_valid`` (functional mode, sign-off of
+run r24). The cells' part fell by 8.07 mW, against the 4.9 mW that Section
+19.8 listed. The clock pins behind the gates gave 3.64 mW, the tree 1.06 mW and
 the combinational cells 2.88 mW, of which 0.65 mW in hold buffers and
 0.65 mW in repair buffers. The power recovery by downsizing changed no
 cell (run r24, Section 2). The SRAM views' internal power is 25.859 mW in

@@ -91,7 +91,9 @@ Models against the macro            10 ps               1.99 ps             1.99
 ==================================  ==================  ==================  ==================
 
 The power and the drop rest on the abstract SRAM views and are estimates.
-The mutant draw was 100% and 95% in control logic, and coverage 99.6% of
+Of the clock gates' enables, the worst setup at SS is +80.0 ps, on the
+final pass's queue gates from ``res_ready``, and the worst hold at FF
++31.7 ps, on the chain's west gate from ``chain_w_valid``. The mutant draw was 100% and 95% in control logic, and coverage 99.6% of
 lines and 98.5% of branches. The project's exit criteria met 23 of 23,
 with the chain paths between two abutted 3.1 models at setup +436.86 ps
 at SS and hold +131.95 ps at SS and +53.73 ps at FF. The routed netlist is
