@@ -53,7 +53,12 @@ Configuration               Setup       Hold        IR drop    Power (mW)
 
 The final DEFs of 2.0 and 3.0 are byte for byte those of runs r18 and r21.
 Their GDS files differ from those builds in some bytes (1,308 for 3.0),
-which were not traced further.
+which were not traced in this run. They were traced later by writing the
+GDS of 3.0 twice from the routed DEF of r21: the only differing bytes are
+the dates of writing in the library's header record and in the 217
+structure headers, two dates of six words each, of which the hour, minute
+and second differed (218 records x 6 bytes = 1,308 bytes). The GDS of 3.1
+is written without dates.
 
 3 Build space
 =============
