@@ -414,8 +414,9 @@ fi
 # of 3.0 when a sign-off run of 3.0 is at hand.
 LOWPOWER=build/lowpower/flow
 LOWPOWER_CONFIG=signoff/mantella_fmu_low_power.toml
-LOWPOWER_RTL="$(python3 -c 'import json; print(" ".join(json.load(open("build/lowpower/src/design.json"))["files"]))' \
-                2>/dev/null)"
+# The list comes from the committed design description, since the 3.1
+# sources are made only by the steps below.
+LOWPOWER_RTL=$(python3 -c 'import json; print(" ".join("build/lowpower/src/" + name for name in json.load(open("design.json"))["files"]))')
 
 # ---------------------------------------------------------------- function
 # The sign-off run holds the outline and pins to the routed 3.0 layout,
