@@ -521,8 +521,12 @@ are new.
 7.2 Figures
 -----------
 
-The release build is run r24. The figures are given in the following
-table.
+The release build is run r24. Run r25, one ``make signoff-all`` on a clean
+checkout of commit ``2de70a8``, built 1.0 to 3.1 and gave SIGNOFF PASS for
+all seven configurations with 23 of 23 exit criteria each. Its four-state
+check of 3.1 failed on an empty RTL list in the script, fixed in
+``44d3f23`` and passing when run again, and its 3.1 GDS is that of r24,
+byte for byte. The figures of run r24 are given in the following table.
 
 ==================================  ==============================================
 Figure                              Run r24
