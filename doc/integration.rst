@@ -78,9 +78,10 @@ of the ten credits that a receiver returns after reset. This lowers the
 sender's credit to nine and loses no beat.
 
 ``hresetn`` may be shared or given to each instance. Each reset must be held
-low for at least 10 ns, and the two may be asserted alone or together and in
-any order (Mantella-FMU Interface Specification, Section 9). In scan shift
-both are held high.
+low for at least 10 ns, which suffices with a core clock of 500 MHz or
+faster, and the two may be asserted alone or together and in any order
+(Mantella-FMU Interface Specification, Section 9). In scan shift both are
+held high.
 
 4 Pins and abutment
 ===================
@@ -385,11 +386,13 @@ Release    ``clk`` signed off   Configuration
 
 An array of 2.0 instances needs the following from the top:
 
-- A core clock of 1.2 GHz or slower. At 1.2 GHz it is one eighth of the
-  LPDDR5X-9600 data rate, so the top may derive ``clk`` from the clock of
-  its memory subsystem by division. The macro makes no assumption on the
-  phase of ``clk`` against that memory, and its keypoint, result and chain
-  ports stay synchronous to ``clk`` alone.
+- A core clock between 500 MHz and 1.2 GHz, the range in which the reset
+  and access rules of the Mantella-FMU Interface Specification, Sections 7
+  and 9.3, hold. At 1.2 GHz it is one eighth of the LPDDR5X-9600 data rate,
+  so the top may derive ``clk`` from the clock of its memory subsystem by
+  division. The macro makes no assumption on the phase of ``clk`` against
+  that memory, and its keypoint, result and chain ports stay synchronous to
+  ``clk`` alone.
 - The four roots balanced as in Section 5. The insertion of the 2.0 macro
   over every register and SRAM clock pin is 236.1 to 270.6 ps at SS,
   178.3 to 205.7 ps at TT and 145.0 to 168.4 ps at FF for ``clk``, and
@@ -537,9 +540,9 @@ An array of 3.0 instances needs the following from the top:
   destinations and keeps the credit rules.
 - The resets of Section 3, each held low for at least 10 ns, with ``rst_n``
   released from one synchronizer at the top.
-- A core clock of 1.2 GHz or slower, as for 2.0. The ``hclk`` period, scan
-  shift at 100 MHz, the uncertainties and the port budgets of the
-  Mantella-FMU Design Specification, Section 7.1 (chain 330 ps, keypoint
+- A core clock between 500 MHz and 1.2 GHz, as for 2.0. The ``hclk``
+  period, scan shift at 100 MHz, the uncertainties and the port budgets of
+  the Mantella-FMU Design Specification, Section 7.1 (chain 330 ps, keypoint
   inputs 515 ps, result outputs 420 ps, AHB-Lite 1.25 ns) are those of 2.0.
 - The four roots balanced as in Section 5. The macro is held to an insertion
   of at most 350 ps and a skew of at most 80 ps at SS. The release build

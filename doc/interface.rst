@@ -25,7 +25,8 @@ release 1.0.
 
 Bit fields are written ``[msb:lsb]``. Fixed-point formats are written Qm.n,
 where m counts the integer bits without the sign bit, so a signed Qm.n value
-has 1 + m + n bits. Reserved fields read as zero and are ignored on input.
+has 1 + m + n bits. Bits that no table lists are reserved. Reserved fields
+read as zero and are ignored on input.
 
 2 Ports
 =======
@@ -132,8 +133,9 @@ takes a keypoint number, is marked invalid and is counted as dropped.
 A landmark record has five 128-bit beats: a header, then descriptor bytes 0 to
 15, 16 to 31, 32 to 47 and 48 to 63, with ``chain_*_last`` high on the fifth.
 The end-of-frame record has one beat, a header with the end flag, with last
-high. The sender gives every beat of a record the same destination. Byte i of
-a descriptor beat lies in bits [8i+7:8i].
+high. The sender gives every beat of a record the same destination. Beats of
+records for other destinations may come between the beats of a record. Byte i
+of a descriptor beat lies in bits [8i+7:8i].
 
 The header fields are given in the following table.
 
@@ -351,16 +353,19 @@ other than the end-of-frame record, including those discarded.
 ``CTRL.INSTANCE`` can be written only while ``ENABLE`` is 0, including in the
 write that sets it. ``CTRL.ABORT`` reads as 0. Writing 1 to it in Load or
 Match starts an abort, shown by ``STATUS.ABORTING``. Writing 1 before the
-enable bit is set, in Final, in Done or during an abort has no effect.
+enable bit is set, including in the write that sets it, in Final, in Done or
+during an abort has no effect.
 
 ``STATUS.FRAME_DONE`` is cleared by writing 1. The other status bits are read
 only. ``LOAD_DONE`` is cleared when Load is entered. Before the enable bit is
-set, ``PHASE`` reads 0 and nothing is accepted.
+set, ``PHASE`` reads 0 and nothing is accepted. While ``ABORTING`` is set,
+``PHASE`` and ``LOAD_DONE`` keep the values of the phase in which the abort
+began.
 
 ``irq`` is ``FRAME_DONE`` and ``IRQ_EN`` carried to ``hclk`` and registered
-there. It follows within five ``hclk`` cycles of the terminator's handshake
-or of the write that changes either bit, and it is low while the fabric side
-is in reset.
+there. It follows within five ``hclk`` cycles of the terminator's handshake,
+of the response to a write that changes either bit, or of the release of
+``hresetn``, and it is low while the fabric side is in reset.
 
 ``DIST_MAX`` takes any value from 0 to 0x3FFFFF. A frame uses the value
 copied at its Load entry (Section 4.1). ``RATIO.REJECT_SINGLE`` is copied
@@ -428,6 +433,11 @@ not set. The senders must finish every frame they have started. An abort in
 Load empties the slots but does not discard landmark beats, because the host
 sends landmarks only after ``LOAD_DONE``.
 
+An abort written in Load can take effect just after Load ends. An abort that
+takes effect in Match, shown by ``ABORTING`` with ``LOAD_DONE``, waits for the
+landmark end-of-frame record, which the host must then send, after the
+frame's landmarks if it has begun them.
+
 9 Resets
 ========
 
@@ -446,16 +456,18 @@ cycles after ``rst_n`` rises. The fabric side is not reset.
 9.2 Fabric reset
 ----------------
 
-``hresetn`` resets the AHB-Lite slave and the interrupt output. During it
-``hreadyout`` is high, ``hresp`` is OKAY and ``irq`` is low. The core domain
-keeps running, and its registers keep their values.
+``hresetn`` resets the AHB-Lite slave and the interrupt output. From the
+first ``hclk`` edge after ``hresetn`` falls until its release, ``hreadyout``
+is high, ``hresp`` is OKAY and ``irq`` is low. The core domain keeps running,
+and its registers keep their values.
 
 9.3 Minimum lengths
 -------------------
 
 Each reset must be held low for at least 10 ns in functional mode, which is
-four ``hclk`` periods and more than ten ``clk`` periods. This covers the two
-stages of each reset synchronizer, the handshake of an access in flight, and
-the synchronizer that carries the core reset to the fabric side. The resets
-may be asserted alone or together and in any order. No transfer may be
-started on the AHB-Lite port while ``hresetn`` is low.
+four ``hclk`` periods. This covers the two stages of each reset synchronizer,
+the handshake of an access in flight, and the synchronizer that carries the
+core reset to the fabric side. This length and the access rules of Section 7
+hold for a core clock between 500 MHz and 1.2 GHz. The resets may be asserted
+alone or together and in any order. No transfer may be started on the
+AHB-Lite port while ``hresetn`` is low.

@@ -208,8 +208,49 @@ cycle of sustained matching (every second cycle at L = 16). The gate reads
 one ``u_kp_pos`` word, which holds two keypoints, per cycle. A cell whose
 first keypoint has an odd number needs one more read, so at two keypoints per
 cell the gate averages 1.5 reads per cell and tests about 1.33 keypoints a
-cycle. The array is then kept busy when at least 0.5 / 1.33 = 37.5% of the
-tested keypoints pass (18.75% at L = 16).
+cycle. The gate therefore keeps up with the array when at least
+0.5 / 1.33 = 37.5% of the tested keypoints pass (18.75% at L = 16). This is
+needed but not enough, because each landmark also holds a slot.
+
+A landmark holds one of the three slots from the first beat of its record to
+its result write. With one cell under its gate and one candidate this takes
+N = 34 cycles at L = 32, made up as in the following table. At L = 16 it takes
+36, because the fetcher and the array take two more parts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 84 16
+
+   * - Stage
+     - Cycles
+   * - Intake takes the five beats, marks the slot ready and hands the
+       landmark on
+     - 6
+   * - Gate box, cell walk, cell-index read, row range, position read, five
+       test stages and survivor queue
+     - 16
+   * - Fetcher item register and the reads of the two rows
+     - 3
+   * - Array stages and output register
+     - 5
+   * - Tracker end and result registers, result write, first beat of the
+       next record into the freed slot
+     - 4
+   * - Total
+     - 34
+
+The gate reads one cell-index word a cycle, so each further cell under the
+gate adds a cycle, and each further position word of the gate's last row adds
+another. With g such cycles and k candidates, which pass the array at 64/L
+cycles each, a landmark holds its slot for about N + g + (k - 1) x 64/L
+cycles. An instance therefore finishes at most one landmark every N/3 = 11.3
+cycles at one cell and one candidate (12.0 at L = 16), and more slowly with
+larger gates. The array is kept busy only when the landmarks' candidates
+cover that time, that is when 3k x 64/L >= N + g + (k - 1) x 64/L, or
+k >= 8 + g/4 at L = 32 (k >= 4 + g/8 at L = 16). A gate of 3 x 3 cells with
+two keypoints in each has g = 10 and needs about 10.5 candidates. Empty and
+one-candidate landmarks, and landmarks with about ten candidates under larger
+gates, leave the array idle however many keypoints pass.
 
 2.2 Wrappers
 ------------
@@ -644,25 +685,40 @@ for up to two more ``hclk`` edges. An access presented in that window is
 captured, held with ``hreadyout`` low until the slave is running, and then
 performed. Without this, an access acknowledged in the window would be lost.
 
-6.4 Minimum reset length
-------------------------
+6.4 Minimum reset length and lowest core clock
+----------------------------------------------
 
-Each reset must be held low for at least 10 ns in functional mode. The
-synchronizers assert at once and hold their output for two edges after the
-release, so each synchronously reset register sees at least one clock edge
-in reset whatever the pulse length. The length is set instead by the access
-handshake in flight, whose request and acknowledge must both be low before
-the side that was reset leaves reset.
+Each reset must be held low for at least 10 ns in functional mode, and the
+core clock must run between 500 MHz and 1.2 GHz. The synchronizers assert at
+once and hold their output for two edges after the release, so each
+synchronously reset register sees at least one clock edge in reset whatever
+the pulse length. The length and the lowest core clock are set instead by the
+access handshake. Its request and acknowledge must both be low before the
+side that was reset leaves reset, and the core must have left reset before
+the fabric side raises the first request after a core reset.
 
-Under ``rst_n`` the fabric side sees the core reset at once, answers ERROR and
-drops the request at its next ``hclk`` edge, at most 2.5 ns after the
-assertion. The core's request synchronizer is held in reset meanwhile, so
-after the release it samples a request that is already low. The core's
-acknowledge falls at its first ``clk`` edge in reset and has passed the
-fabric synchronizer long before the fabric side sees the release.
+Under ``rst_n`` the fabric side learns of the core reset through
+``u_core_reset_fabric``, which asserts at once, and the bridge's ``fmu_sync``
+of the core reset state, which adds two ``hclk`` edges. It answers ERROR and
+drops the request at the third ``hclk`` edge, at most 7.5 ns after the
+assertion. The core's request synchronizer is held in reset meanwhile and
+samples the request again only after the release. The core's acknowledge
+falls at its first ``clk`` edge in reset.
+
+After the release of ``rst_n`` the fabric side raises a request no earlier
+than the fifth ``hclk`` edge, at least 10 ns after the release, once the
+release has passed its two synchronizers (Section 6.3). By then the core must
+have left reset and sampled the request low. Its request synchronizer reads
+high through reset, so a request that is already high when the core leaves
+reset is never served and the bus hangs. The core leaves reset at the second
+``clk`` edge after the release, or at the third when the release meets an
+edge, and the skew of ``rst_n`` between the two synchronizers is held under
+one core period (0.8333 ns) by the bound of Section 6.2. This needs
+3 x T + 0.8333 ns <= 10 ns for a core period T.
 
 Under ``hresetn`` the steps are sequential. They are given in the following
-table with their latest time after the assertion.
+table with their latest time after the assertion at the lowest core clock
+(T = 2 ns).
 
 .. list-table::
    :header-rows: 1
@@ -672,18 +728,31 @@ table with their latest time after the assertion.
      - Latest (ns)
    * - Fabric side drops the request at its next ``hclk`` edge
      - 2.5
+   * - Core side acknowledges an abandoned request that its first stage
+       sampled before the request fell
+     - 6.5
    * - Core side sees the request low through two ``fmu_sync`` stages and
        one further ``clk`` cycle for metastability
-     - 5.3
+     - 8.5
    * - Core side drops the acknowledge at its next ``clk`` edge
-     - 6.3
+     - 10.5
 
-The acknowledge must be low before the fabric's acknowledge synchronizer
-leaves reset, so ``hresetn`` needs 6.3 ns and ``rst_n`` 2.5 ns. The common
-minimum of 10 ns, four ``hclk`` periods and more than ten ``clk`` periods,
-covers both with at least 3.7 ns for wire delay and the synchronizers'
-minimum reset pulse width. The first access after either reset then starts a
-clean handshake. The resets may be asserted alone or together and in any order.
+The fabric's acknowledge synchronizer reads high through reset. Its output
+follows the acknowledge again from the sample taken at the second ``hclk``
+edge after ``hresetn`` rises, no earlier than 12.5 ns after the assertion of
+a 10 ns reset. The abandoned request's handshake must have ended by then. An
+acknowledge of it that rises after that sample is taken for the acknowledge
+of the next request, which is then lost while the abandoned write takes
+effect after it. This needs 2.5 ns + 4 x T <= 12.5 ns.
+
+The ``hresetn`` condition binds, with T <= 2.5 ns, and the lowest core clock
+of 500 MHz (T = 2 ns) leaves 2.0 ns of it for wire delay and the
+synchronizers' timing. The ``rst_n`` condition then leaves 3.2 ns. The
+minimum of 10 ns, which is four ``hclk`` periods, covers the 7.5 ns that
+``rst_n`` needs and the 4 x T = 8 ns that ``hresetn`` needs at 500 MHz, and
+less at faster clocks. Within these limits the first access after either
+reset starts a clean handshake and the access rules of Section 6.3 hold. The
+resets may be asserted alone or together and in any order.
 
 7 Timing budgets
 ================
@@ -1122,11 +1191,38 @@ test.
 The throughput goal is the testbench figure ``lane_cycles_per_candidate``,
 at most 66 against the ideal of 64. The figure is L times the cycles from the
 first to the last candidate of the match phase, divided by the number of
-candidates less one. The sustained workload that sets it is the testbench run
-``test=workload``, which also gives the activity for the power analysis. It
-keeps the array the bottleneck with at least ten candidates per landmark on
-average and at least half of the gated keypoints passing, above the 37.5%
-derived in Section 2.1, and it includes empty and one-candidate landmarks.
+candidates less one. The goal is set by the testbench run ``test=workload``,
+which also gives the activity for the power analysis. Its frame is made by
+``tests/gen_cases.py`` and is given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Item
+     - Value
+   * - Configuration
+     - ``GRID`` 0x66 (16 x 16 cells of 64 pixels), ``GATE_THR`` 0x1000,
+       ``RATIO`` 192
+   * - Keypoints
+     - two in every cell, 512 in all
+   * - Landmarks
+     - 256, gate half-widths of 64 pixels about a centre inside a cell, so
+       each gate covers 3 x 3 cells, with b = 0 and a = c set to give the
+       landmark's candidate count
+   * - Candidate counts
+     - none for every 20th landmark from number 7 and one for every 20th
+       from number 13 (13 of each, one landmark in ten), 12 for landmark 0
+       and 10 to 18 for the others, 12.88 a landmark on average
+   * - Gated keypoints passing
+     - 72%
+   * - Landmark timing
+     - sent on the chain from the start of the frame, alongside the
+       keypoints, without waiting for ``LOAD_DONE``
+
+The goal is claimed for this workload alone. By the slot limit of Section 2.1,
+other workloads with as many candidates a landmark, or more keypoints
+passing, can still leave the array idle.
 
 The testbench sees no candidate directly, so it measures the figure from the
 ports. Its match window W runs from the cycle in which the keypoint
