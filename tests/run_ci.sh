@@ -96,6 +96,14 @@ function_20() {
                                  --out build/signoff/ci-compact -j "$THREADS"
 }
 
+# ---------------------------------------------------------------- function of release 3.1
+# The 3.1 RTL adds clock gates and moves most registers onto gated clocks,
+# so its mutants and coverage are judged on its own sources.
+function_31() {
+    step lowpower_function  signoff run signoff/mantella_fmu_low_power.toml --only lock,design,bench,mutants,coverage \
+                                --out build/signoff/ci-lowpower-function -j "$THREADS"
+}
+
 # ---------------------------------------------------------------- flow of release 1.0 through global placement
 flow_10() {
     step flow         group_make synth floorplan place picture
@@ -126,12 +134,10 @@ flow_20() {
 
 
 # ---------------------------------------------------------------- release 3.1 through placement
-# The bench on the 3.1 RTL, its lockstep run against 2.0 and its gating
-# check, then its flow through placement with the proof, the floorplan
-# and band checks and the early sign-off run.
+# The lockstep run of 3.1 against 2.0 and its gating check, then its flow
+# through placement with the proof, the floorplan and band checks and the
+# early sign-off run.
 lowpower_31() {
-    step lowpower_function   signoff run signoff/mantella_fmu_low_power.toml --only lock,design,bench \
-                                 --out build/signoff/ci-lowpower-function -j "$THREADS"
     step lowpower_lockstep   group_make LOWPOWER_LOCKSTEP_JOBS="$THREADS" LOWPOWER_LOCKSTEP_THREADS="$THREADS" lowpower-lockstep
     step lowpower_gating     group_make GATING_THREADS="$THREADS" lowpower-gating
     step lowpower_flow       group_make lowpower-place lowpower-equivalence
@@ -144,25 +150,24 @@ lowpower_31() {
 # ================================================================ thread split
 # The groups run side by side, each at its own fixed thread count. The
 # column is chosen by the cores that nproc gives (CI_CORES where CI must
-# share the machine), and its counts add up to those cores. Below 7 cores
+# share the machine), and its counts add up to those cores. Below 8 cores
 # the groups run one after another at all of them.
-#      group        15  8  7
+#      group        15  8
 SPLIT="
-       function_10   2  1  1
-       function_11   2  1  1
-       function_13   1  1  1
-       function_20   3  1  1
-       flow_10       2  1  1
-       flow_20       2  1  1
-       lowpower_31   3  2  1
+       function_10   2  1
+       function_11   2  1
+       function_13   1  1
+       function_20   2  1
+       function_31   3  1
+       flow_10       1  1
+       flow_20       2  1
+       lowpower_31   2  1
 "
 cores=${CI_CORES:-$(nproc)}
 if [ "$cores" -ge 15 ]; then
     column=0
 elif [ "$cores" -ge 8 ]; then
     column=1
-elif [ "$cores" -ge 7 ]; then
-    column=2
 else
     column=serial
 fi
