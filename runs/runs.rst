@@ -42,6 +42,7 @@ r22    all six, clean checkout      sign-off         +50.6     0.0       +4.82  
 r23    3.1 trial                    route            +33.3     0.0       -1.0    1         0      5892
 r24    release 3.1 build            sign-off         +21.2     0.0       +5.92   1         0      5940
 r25    all seven, clean checkout    sign-off         +21.2     0.0       +5.92   1         0      5940
+r26    CI with 3.1 mutants          CI               n/a       n/a       n/a     n/a       n/a    n/a
 =====  ===========================  ===============  ========  ========  ======  ========  =====  ==========
 
 The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
@@ -53,7 +54,8 @@ The records are :doc:`r01_lane_count`, :doc:`r02_trial_placement`,
 :doc:`r16_grade_route`, :doc:`r17_grade_base`, :doc:`r18_grade_release`,
 :doc:`r19_release_all`, :doc:`r20_compact_trial`,
 :doc:`r21_compact_release`, :doc:`r22_release_all`, :doc:`r23_lowpower_trial`,
-:doc:`r24_lowpower_release` and :doc:`r25_release_all`. The rows r05 and r07 to r13 give the sign-off
+:doc:`r24_lowpower_release`, :doc:`r25_release_all` and
+:doc:`r26_ci_lowpower_function`. The rows r05 and r07 to r13 give the sign-off
 command's own figures for the functional mode and its DRC marker count.
 Row r14 is a trial at the 1.2 GHz grade's period on global routes, with
 hold not yet repaired. Row r15 gives the 1.3 build of its clean run of all
@@ -72,7 +74,8 @@ without spares or decap, with the flow's own figures after the route stage
 (hold before the ECO). Row r24 is the 3.1 release build with the sign-off
 command's figures, its area counting the spare cells and leaving out
 decap. Row r25 gives the 3.1 build of its clean run of all seven
-configurations.
+configurations. Row r26 is a continuous integration run, which has no
+layout figures of its own.
 Rows r11 and r12 are the ECO databases of releases 1.1 and 1.2, whose
 changed nets were routed incrementally, with no global-route overflow report
 of the whole design. The area of r12 leaves out its decap cells, as the

@@ -72,12 +72,13 @@ listed in [tools/README.rst](tools/README.rst), which also says which tool
 runs each step.
 
 - `make ci` is the test command of every landing. It runs the model and
-  script tests, the sign-off command's function checks (one run at
-  0.8333 ns serves 2.0 and 3.0, which share their RTL, and one serves
-  3.1), the lockstep runs of 2.0 against 1.3 and of 3.1 against 2.0, the
-  gating check of 3.1, and the flows of 1.0, 2.0, 3.0 and 3.1 through
-  global placement with their equivalence checks, the project's own
-  floorplan, band, bump and spare checks and the early sign-off runs.
+  script tests, the sign-off command's function checks with mutants and
+  coverage for 1.0, 1.1, 2.0 and 3.1 (the run at 0.8333 ns serves 2.0 and
+  3.0, which share their RTL) and with the bench alone for 1.3, the
+  lockstep runs of 2.0 against 1.3 and of 3.1 against 2.0, the gating
+  check of 3.1, and the flows of 1.0, 2.0, 3.0 and 3.1 through global
+  placement with their equivalence checks, the project's own floorplan,
+  band, bump and spare checks and the early sign-off runs.
 - `make signoff` rebuilds release 1.0 from the RTL to GDS, then 1.1, 1.2
   and 1.3 as stages on the database before each, and 2.0, 3.0 and 3.1 as
   bases of their own. On the 3.1 build it runs the project's checks
