@@ -414,8 +414,11 @@ Access pending when ``hresetn`` asserts         Abandoned; a write may or may no
                                                 and nothing else changes
 Access in the first cycles after ``hresetn``    Performed; ``hreadyout`` stays low until the
 rises                                           slave is running
-Access in the first three ``hclk`` cycles       ERROR or performed; from the fourth cycle on
-after ``rst_n`` rises                           it is performed
+Access after ``rst_n`` rises, counted by the    ERROR at the first and second edge, ERROR or
+``hclk`` edge that samples its address phase    performed at the third and fourth, performed
+                                                from the fifth on; with a release away from an
+                                                ``hclk`` edge the third gives ERROR and the
+                                                fourth is performed
 ==============================================  =================================================
 
 8 Abort

@@ -673,11 +673,16 @@ Interface Specification, Sections 7 and 9).
        the release ``irq`` follows the frame-done interrupt level again.
 
 The fabric side learns of the core reset's release through the two ``hclk``
-stages of its ``fmu_reset_sync``, which takes ``rst_n`` from the pin. An
-access whose address phase is taken at the first rising edge of ``hclk``
-after ``rst_n`` rises therefore receives ERROR. One taken at the fourth edge
-or later is performed, and at the second or third edge either outcome can
-occur.
+stages of ``u_core_reset_fabric``, which takes ``rst_n`` from the pin, and
+the two of the bridge's ``fmu_sync``, and the bridge answers an access at the
+edge after it samples the address phase. Counting the rising edges of
+``hclk`` after ``rst_n`` rises by the one at which the address phase is
+sampled, an access sampled at the first or second edge receives ERROR, one
+sampled at the third or fourth can receive either outcome, and one sampled
+at the fifth or later is performed. Either outcome at the third or fourth
+edge needs a release that meets an edge, so that the first stage resolves
+one edge early or late; otherwise the third gives ERROR and the fourth
+performs the access.
 
 The address-phase capture of the AHB-Lite slave lies outside the synchronized
 fabric reset. After ``hresetn`` rises, the synchronized reset stays asserted
@@ -707,7 +712,9 @@ falls at its first ``clk`` edge in reset.
 
 After the release of ``rst_n`` the fabric side raises a request no earlier
 than the fifth ``hclk`` edge, at least 10 ns after the release, once the
-release has passed its two synchronizers (Section 6.3). By then the core must
+release has passed its two synchronizers (Section 6.3). When the release
+meets an edge and resolves early, it can be the fourth edge, still 10 ns
+after the edge that the release met. By then the core must
 have left reset and sampled the request low. Its request synchronizer reads
 high through reset, so a request that is already high when the core leaves
 reset is never served and the bus hangs. The core leaves reset at the second
@@ -1220,9 +1227,16 @@ which also gives the activity for the power analysis. Its frame is made by
      - sent on the chain from the start of the frame, alongside the
        keypoints, without waiting for ``LOAD_DONE``
 
-The goal is claimed for this workload alone. By the slot limit of Section 2.1,
-other workloads with as many candidates a landmark, or more keypoints
-passing, can still leave the array idle.
+The goal is claimed for the frame of ``tests/gen_cases.py`` alone, which
+reads 65.82 at L = 32 (run r24). The table leaves free where the keypoints
+and gate centres lie in their cells and in which order the counts fall.
+Other frames made to it read about 65.5 to 66.4 at L = 32 and 64.0 to 64.1
+at L = 16, because the slot limit of Section 2.1 idles the array after
+landmarks with ten or fewer candidates by an amount that depends on the
+landmarks beside them. These figures are from 148 frames drawn at random to
+the table, which the project's tests do not run. Other workloads with as
+many candidates a landmark, or more keypoints passing, can also leave the
+array idle.
 
 The testbench sees no candidate directly, so it measures the figure from the
 ports. Its match window W runs from the cycle in which the keypoint

@@ -32,7 +32,7 @@ and IR drop rest on the kit's abstract SRAM models and are estimates.
 | Outline | 3.0's, 31,119.9 to 31,120.3 um2 | 249.48 x 124.74 um, 31,120 um2 |
 | Utilization | band 63.2 to 67.7% (3.1's own) | 63.6% placed, 65.0% routed |
 | Placed cells | about 48,000 planned, corrected to the measured count | 34,338 with 822 spares, decap apart (27,974 synthesized) |
-| Throughput | at most 66 lane-cycles a candidate | 65.82 |
+| Throughput | at most 66 lane-cycles a candidate on the frame of `tests/gen_cases.py` | 65.82 |
 | Static IR drop, 6 x 3 bumps | at most 3% per rail | 1.47% VSS, 1.15% VDD (estimate) |
 | DRC and LVS | clean | clean, SRAM cells as placeholders |
 | Pins against 3.0 | every pin's name, layer, width, place and order | 718 pins, no mismatch |
