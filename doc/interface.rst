@@ -413,12 +413,19 @@ Access pending when ``rst_n`` asserts           Completes with ERROR, or with OK
 Access pending when ``hresetn`` asserts         Abandoned; a write may or may not take effect,
                                                 and nothing else changes
 Access in the first cycles after ``hresetn``    Performed; ``hreadyout`` stays low until the
-rises                                           slave is running
+rises                                           slave is running. An access sampled while
+                                                ``rst_n`` is low, or at the first to fourth
+                                                ``hclk`` edge after it rises, takes the
+                                                outcome of the ``rst_n`` rows
 Access after ``rst_n`` rises, counted by the    ERROR at the first and second edge, ERROR or
 ``hclk`` edge that samples its address phase    performed at the third and fourth, performed
                                                 from the fifth on; with a release away from an
                                                 ``hclk`` edge the third gives ERROR and the
-                                                fourth is performed
+                                                fourth is performed. This holds with
+                                                ``hresetn`` high from one ``hclk`` period or
+                                                more before ``rst_n`` rises. Otherwise the
+                                                first to fourth edge can give either outcome,
+                                                and from the fifth on the access is performed
 ==============================================  =================================================
 
 8 Abort

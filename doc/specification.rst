@@ -688,7 +688,25 @@ The address-phase capture of the AHB-Lite slave lies outside the synchronized
 fabric reset. After ``hresetn`` rises, the synchronized reset stays asserted
 for up to two more ``hclk`` edges. An access presented in that window is
 captured, held with ``hreadyout`` low until the slave is running, and then
-performed. Without this, an access acknowledged in the window would be lost.
+performed, unless ``rst_n`` is low or its address phase is sampled at the
+first to fourth ``hclk`` edge after ``rst_n`` rises, when the counts of
+``rst_n`` give its outcome. Without this, an access acknowledged in the window
+would be lost.
+
+The counts of ``rst_n`` hold with ``hresetn`` high from one ``hclk`` period or
+more before ``rst_n`` rises. While the fabric reset is asserted, the bridge's
+synchronizers of the core reset state and of the acknowledge read high, so an
+access captured in the release window of ``hresetn`` waits without a request
+or an answer. At the first edge after the fabric reset ends, the core reset
+state takes the value that its first stage sampled one edge earlier. With both
+releases away from an edge, that value still shows the core in reset, and the
+counts hold, when ``hresetn`` rises before the first ``hclk`` edge after
+``rst_n`` rises; when ``hresetn`` rises after that edge, it shows the core
+running, and every access is performed. So with ``hresetn`` released later
+than one ``hclk`` period before ``rst_n``, an access sampled at the first to
+fourth edge after ``rst_n`` rises can receive either outcome, and one sampled
+at the fifth or later is performed. In either case no request is raised
+earlier than Section 6.4 gives.
 
 6.4 Minimum reset length and lowest core clock
 ----------------------------------------------
